@@ -1,0 +1,918 @@
+GADWALL-ZDEC design specification
+=================================
+
+GADWALL-ZDEC decodes the compressed asset records of the console SoC's streaming path. A record is
+one Zstandard block of at most 8 KB of output, compressed against one of eight trained dictionaries
+that stay loaded on chip. The storage DMA hands over a 128-bit descriptor for each record, the
+decoder fetches the record over AXI, decodes it and writes the output back over AXI, and a 32-bit
+completion reports the outcome.
+
+Four identical engine partitions (``zdec_engine``, instances ``u_engine0`` to ``u_engine3``) decode
+records side by side. The top (``zdec_top``) holds the descriptor queue, the dispatcher, a 256-bit
+AXI4 read master and write master, the completion queue, the register port and sixteen dictionary
+banks: eight context-cache banks with each dictionary's decoded entropy tables and eight
+content-store banks with each dictionary's content. Each engine reads all sixteen banks through
+crossbars.
+
+The design is built in ASAP7 for a 1.2 GHz core clock at the slow corner (SS, 0.63 V, 100 C). The
+engine output width ``ENGINE_WIDTH`` is 8 bytes a cycle, and the design must sustain 2.5 times that
+in decoded bytes a cycle on the workload described below.
+
+Ports, handshakes, bit layouts and the register map are given in the interface specification.
+Figures in this document are estimates until synthesis and layout have run, except where a run is
+named.
+
+Records
+-------
+
+Each record is decoded independently, as the first block of a frame that uses the record's
+dictionary (Zstandard Compression Format (RFC 8878 text), sections Blocks and Compressed Blocks).
+Its initial repeat offsets and its repeat-mode tables are therefore the dictionary's.
+
+The engines decode:
+
+- block types Raw, RLE and Compressed (``Last_Block`` is ignored)
+- literals sections of type Raw, RLE and Treeless, with one or four Huffman streams, where Treeless
+  uses the dictionary's Huffman table
+- sequences with ``Predefined_Mode``, ``RLE_Mode`` or ``Repeat_Mode`` for each of literal lengths,
+  offsets and match lengths, where ``Repeat_Mode`` uses the dictionary's table
+
+A record that carries its own entropy tables (Compressed literals, or any ``FSE_Compressed_Mode``)
+goes to software. It completes with the status SOFTWARE and writes nothing.
+
+Bounds
+~~~~~~
+
+- The descriptor's compressed length counts the 3-byte block header and is 3 to 8,195 bytes.
+- ``Block_Size`` and the literals' ``Regenerated_Size`` are at most 8,192.
+- The compressed length must equal 3 plus ``Block_Size`` for Raw and Compressed blocks, and 4 for
+  an RLE block.
+- The output of a record is limited to the smaller of the descriptor's output capacity and 8,192
+  bytes.
+
+The equality of length and ``Block_Size`` matters because the Huffman and sequence streams are read
+backward from their ends. A block that claimed more bytes than were fetched would start its streams
+in memory that belongs to no record, so such a record is CORRUPT. Ring space is always allocated and
+freed by the descriptor's length.
+
+Window
+~~~~~~
+
+A match copies from the record's output so far (at most 8 KB) or from the dictionary's content (at
+most 8 KB). An offset ``o`` at output position ``p`` with ``o > p`` reads content byte
+``content_size - (o - p)``. A match that starts in the content and runs past its end continues with
+output byte 0.
+
+The frozen design does not check that ``o <= p + content_size``. For a larger offset it copies
+bytes from an address taken modulo the content bank, their values are not specified, and the
+record completes as if the offset were legal. Tests of the frozen design do not use such offsets.
+The ECO adds the check (see ECO design-in).
+
+Status codes
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 18 60
+
+   * - code
+     - name
+     - meaning
+   * - 0
+     - OK
+     - decoded and written in full
+   * - 1
+     - SOFTWARE
+     - record carries its own entropy tables, nothing written
+   * - 2
+     - CORRUPT
+     - malformed record, bytes before the fault written
+   * - 3
+     - OVERFLOW
+     - output reached its limit, bytes up to the limit written
+   * - 4
+     - DICT_INVALID
+     - the record's dictionary is not loaded, or its last load failed
+   * - 5
+     - READ_ERROR
+     - a beat of the record's fetch had an error response, nothing written
+   * - 6
+     - WRITE_ERROR
+     - a write burst of the record had an error response
+   * - 7
+     - WINDOW
+     - reserved for the match-window check of the ECO, never sent by the frozen design
+   * - 8 to 15
+     - reserved
+     - never sent
+
+Precedence
+~~~~~~~~~~
+
+The checks below are made in this order, and the first that applies sets the status.
+
+1. The dispatcher completes a record without an engine (engine number 0, count 0) when its length is
+   outside 3 to 8,195, then when its output address is not a multiple of 32 (both CORRUPT), then
+   when its dictionary is not valid (DICT_INVALID).
+2. Any beat of the record fetch with an error response gives READ_ERROR.
+3. Block header. A reserved block type, a length that does not match ``Block_Size`` as stated in
+   Bounds, or a ``Block_Size`` above 8,192 gives CORRUPT.
+4. Literals section. Compressed literals give SOFTWARE. A ``Regenerated_Size`` above 8,192, a
+   section that runs past the block, or a four-stream jump table that does not fit (a section
+   shorter than 6 bytes, an empty fourth stream, or a literal count too small to give the fourth
+   stream its share) gives CORRUPT.
+5. Sequences section header. Any ``FSE_Compressed_Mode`` gives SOFTWARE. Nonzero reserved bits, a
+   header or RLE symbol past the block's end, an RLE symbol above the largest code, bytes left over
+   after a section of zero sequences, or a sequence bitstream that is empty or has no end mark in
+   its last byte give CORRUPT.
+6. Decoding faults give CORRUPT. A Huffman stream with no end mark, a table entry of length 0 or
+   longer than the bits left, or a stream that does not end exactly on its first bit after its
+   literal count is found in stage L, before any output, so the record writes nothing. The
+   other faults are flagged on a sequence: a read past the start of the sequence bitstream, a table
+   symbol above the largest code, an offset that resolves to 0 (``Repeated_Offset1 - 1`` included),
+   a literal length that runs past the remaining literals, and, on the last sequence, a bitstream
+   that does not end exactly on its first bit. Bytes of earlier sequences are written, and the
+   flagged sequence writes nothing, not even its literals.
+7. OVERFLOW ends the record at the first byte that would pass its output limit. The bytes up to the
+   limit are written. Items 6 and 7 are taken in output order, so whichever is reached first ends
+   the record.
+8. An offset beyond the window is not checked in the frozen design.
+9. An error response to any write burst of the record gives WRITE_ERROR, which replaces the status
+   from items 2 to 8. The rest of the record is still written.
+
+The count in the completion is the number of bytes sent in write bursts for the record, error
+responses included.
+
+Descriptors and completions
+---------------------------
+
+A descriptor carries the record address (any byte alignment), the compressed length, the dictionary
+number, the output address (a multiple of 32), the output capacity and a 12-bit tag. A completion
+carries the tag, the status, the engine number and the decoded byte count.
+
+A completion is issued when all of these hold:
+
+- the engine's ``done_`` for the record has arrived
+- every byte that ``done_`` counts has been sent in a write burst
+- every write burst of the record has its response
+
+A record that writes nothing completes as soon as ``done_`` arrives. The write master packs output
+into 32-byte beats, so the last bytes of a record can sit in the packer after ``done_``. The second
+condition keeps the completion behind them.
+
+Completions of one engine leave in dispatch order. Across engines, and between engine records and
+records completed by the dispatcher, the order is free.
+
+Dispatcher
+----------
+
+Descriptors are dispatched in queue order. The head waits until it can go, and the descriptors
+behind it wait with it.
+
+Each engine holds at most three records, one in each of its slots (see Engine). A record is held
+from the cycle it is dispatched until its ``done_`` arrives. A descriptor for dictionary ``d`` goes:
+
+1. to the engine that already holds ``d``, if that engine holds fewer than three records
+2. otherwise to the engine that holds the fewest records, the lowest engine number on a tie
+3. otherwise it waits
+
+Before it dispatches a descriptor or completes one itself, the dispatcher reserves an entry in the
+completion queue (16 entries). Completions therefore need not be dropped or held back inside
+an engine while ``cpl_ready`` is low. When no entry is free, the head waits, the descriptor queue
+fills and ``desc_ready`` falls.
+
+Under the workload each engine alternates between two dictionaries and no two engines share one, so
+the holder-first rule keeps each dictionary on one engine and fills do not meet on a bank.
+
+Load fence
+~~~~~~~~~~
+
+A dictionary load command is written over the register port and enters the descriptor queue behind
+every descriptor accepted before the register write is performed. A descriptor accepted in the same
+clk cycle as the command is ahead of it. When the command reaches the head:
+
+1. Dispatch stops for the whole queue.
+2. The loader waits until no engine holds a record of ``d`` in any slot.
+3. The loader fetches the 16 KB image and writes both banks of ``d``.
+4. The parameters staged with the command take effect, ``d`` becomes valid (or invalid after an
+   error response on any beat) and dispatch resumes.
+
+Descriptors ahead of the command therefore decode with the old image and parameters, and those
+behind it with the new. A dictionary is invalid after reset until its first load.
+
+Dictionaries
+------------
+
+A dictionary image is 16 KB, built by software from a Zstandard dictionary (Zstandard Compression
+Format (RFC 8878 text), section Dictionary Format). The reference model builds it for the tests.
+Image bytes are little endian: row ``r`` of a bank is image bytes ``32r`` to ``32r + 31``, and byte 0
+of a row is bits [7:0].
+
+- Bytes 0 to 8,191 are the 256 context-cache rows.
+- Bytes 8,192 to 16,383 are the content. Content byte ``i`` is image byte ``8192 + i``, and
+  content-store row ``j`` holds content bytes ``32j`` to ``32j + 31``.
+
+Context-cache row
+~~~~~~~~~~~~~~~~~
+
+Each 256-bit row carries one row of each engine table, so that a fill pass is 256 row reads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 60
+
+   * - bits
+     - contents
+   * - [95:0]
+     - Huffman entries ``8r`` to ``8r + 7``, entry ``k`` at [12k+11:12k] as symbol [11:4] and code
+       length [3:0]
+   * - [127:96]
+     - literal-length entry ``2r``
+   * - [159:128]
+     - literal-length entry ``2r + 1``
+   * - [191:160]
+     - match-length entry ``2r``
+   * - [223:192]
+     - match-length entry ``2r + 1``
+   * - [255:224]
+     - offset entry ``r``
+
+The Huffman table has 2,048 entries and is indexed by the next 11 bits of the stream. A table whose
+longest code is shorter than 11 bits repeats each entry ``2^(11 - maxbits)`` times. An FSE entry is
+32 bits: symbol [7:0], number of bits [11:8], baseline of the next state [27:12], and zero in
+[31:28]. The literal-length and match-length tables hold 512 entries (table log at most 9) and the
+offset table 256 (table log at most 8). The engine widens each entry to its table's width as it
+writes it.
+
+Parameters
+~~~~~~~~~~
+
+A load command carries the content size (1 to 8,192 bytes), the three initial repeat offsets, the
+three table logs and the three most frequent Huffman code lengths (A, B, C, weighted by symbol
+frequency, 0 where unused). They are staged in registers and copied into the command when it is
+written, so a later write to the staging registers does not change a queued command. The dispatcher
+passes the dictionary's parameters to the engine with each record.
+
+Registers
+---------
+
+Every register of the map is held in the ``clk`` domain. The register port on ``reg_clk`` only
+carries requests across (see Crossings), so ``reg_rst_n`` alone changes no register of the map.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 60
+
+   * - addresses
+     - group
+   * - 0x000 to 0x008
+     - identification, configuration and status
+   * - 0x010 to 0x028
+     - load staging and the load command
+   * - 0x040 to 0x060
+     - completion counts by status and the load error count
+   * - 0x080 to 0x08C
+     - performance: decoded bytes, largest match-read and fill times, and a clear
+
+
+Top units
+---------
+
+- **Descriptor queue.** A FIFO of descriptors and load commands.
+- **Dispatcher.** Applies the checks and the rule above, sends a job to an engine as a one-cycle
+  ``job_valid`` with the record's fields and its dictionary's parameters, and counts each engine's
+  held records.
+- **Read master.** Fetches a whole record when the engine asks for it (``rec_req``), as aligned
+  32-byte beats on the engine's AXI ID, and routes the beats back by ID. Also fetches dictionary
+  images for the loader on ID 4.
+- **Dictionary loader.** Writes context-cache bank ``d`` and content-store bank ``d`` from the
+  image, 256 rows each.
+- **Write master.** Packs each engine's output into 32-byte beats, writes bursts at the output
+  address on the engine's ID, returns an output credit to the engine for each beat it takes, and
+  counts each record's bursts against their responses.
+- **Completion queue.** Sixteen entries, reserved by the dispatcher.
+- **Register block.** The register port, its crossing, the registers and counters.
+- **Context cache and fill crossbar.** Eight ``fakeram7_256x256`` banks. A fill pass streams the 256
+  rows of one bank to one engine back to back. Two engines asking for the same bank are served in
+  round-robin order, and each still receives rows 0 to 255 in order.
+- **Content store and match crossbar.** Eight ``fakeram7_256x256`` banks. Engine row reads go to the
+  banks with round-robin arbitration per bank, and each engine receives its responses in request
+  order, with at most 8 reads outstanding.
+
+Engine
+------
+
+An engine holds up to three records, one in each slot:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 60
+
+   * - slot
+     - work
+   * - P
+     - record fetch into the input ring, Huffman table fill
+   * - L
+     - block and section headers, literal decode into the literal buffer, FSE table fill
+   * - S
+     - sequence decode and execution, output
+
+A record moves from P to L when its data has arrived, its Huffman fill has finished and L is free.
+It moves from L to S when its literals are done, its FSE fill has finished and S is free. Records
+whose status is decided before stage S (READ_ERROR, SOFTWARE, or CORRUPT from the headers or a
+Huffman stream) pass through the slots in order and complete with count 0.
+
+Fill passes
+~~~~~~~~~~~
+
+The Huffman tables in use belong to the record in L, and the FSE tables in use to the record in S.
+Each set has an active and a shadow copy, and the two sets swap at different times, so they are
+filled by separate passes.
+
+- When record ``r - 1`` enters L, the Huffman shadow is free, and a Huffman pass writes ``r``'s table
+  into all four decoder copies. The Huffman tables swap when ``r`` enters L.
+- When ``r - 1`` enters S, the FSE shadow is free, and an FSE pass writes ``r``'s three tables. The
+  FSE tables swap when ``r`` enters S.
+
+Each pass reads all 256 rows of bank ``d(r)`` and writes only the fields of its tables. An engine
+runs one pass at a time.
+
+The third slot is needed because ``r`` must already be dispatched and fetched when ``r - 1`` enters
+L. With two slots, ``r - 2`` would still be in S at that time, ``r`` could not be dispatched, and the
+Huffman fill and the fetch would fall in series with ``r``'s literal decode. A one-stream record near
+1,023 literals would then take 264 + 720 = 984 cycles against the 819 allowed.
+
+Units
+~~~~~
+
+In data-flow order:
+
+1. **Input ring.** 8 KB in two ``fakeram_256x128``, interleaved by 16-byte row. The block header goes
+   to the header check as the record arrives, and the content is realigned to start on a ring row.
+   A record is fetched only when its content fits whole.
+2. **Header parser.** Block, literals and sequences headers. Decides SOFTWARE and CORRUPT, and
+   names the table source of each FSE table (dictionary, predefined ROM, or RLE).
+3. **Stream readers.** A bit buffer per Huffman stream and one for the sequence bitstream, refilled
+   by 16-byte ring reads.
+4. **Huffman decoders.** ``ENGINE_WIDTH / 2`` of them (four), each with an active and a shadow table
+   of 2,048 entries in two ``fakeram_256x128``. A four-stream section gives each decoder one stream
+   at one symbol a cycle. A one-stream section (at most 1,023 literals) uses all four copies: copy
+   0 reads at the bit position, and copies 1 to 3 at the position advanced by code length A, B or
+   C, so that a second symbol is taken in the same cycle when the first code has that length. The
+   target is 1.5 symbols a cycle on the workload's tables.
+5. **Literal buffer.** 8 KB in two ``fakeram_256x128``, interleaved by 16-byte row.
+6. **FSE decoder.** Literal-length and match-length tables (active and shadow, one
+   ``fakeram_256x64`` each), offset tables (two ``fakeram7_256x34``), the predefined tables and the
+   repeat offsets. One sequence every two cycles.
+7. **Sequence resolver and queue.** Turns each offset into a source in the history or the content
+   store, splits a match that runs past the end of the content, and flags corrupt sequences. The
+   flag travels with the queue entry.
+8. **Executor.** Copies literals and matches into output beats of ``ENGINE_WIDTH`` bytes, several
+   segments to a beat, and stops on a flagged entry in sequence order. History of 8 KB in four
+   ``fakeram_256x64`` banks of 8-byte words, interleaved by word. Content rows are requested over
+   ``mrd_`` ahead of the copy.
+9. **Output port and status.** Output beats with credits, then ``done_`` with status and counts.
+
+Memories
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 34 22 8
+
+   * - level
+     - unit
+     - macro
+     - count
+   * - top
+     - context cache
+     - ``fakeram7_256x256``
+     - 8
+   * - top
+     - content store
+     - ``fakeram7_256x256``
+     - 8
+   * - engine
+     - input ring
+     - ``fakeram_256x128``
+     - 2
+   * - engine
+     - Huffman tables
+     - ``fakeram_256x128``
+     - 8
+   * - engine
+     - literal buffer
+     - ``fakeram_256x128``
+     - 2
+   * - engine
+     - literal-length and match-length tables
+     - ``fakeram_256x64``
+     - 4
+   * - engine
+     - offset tables
+     - ``fakeram7_256x34``
+     - 2
+   * - engine
+     - history
+     - ``fakeram_256x64``
+     - 4
+
+That is 16 macros at the top and 22 in each engine, 104 in all. They are single-port with a read
+latency of one cycle and sit behind the ``zdec_sram_*`` wrappers. Their Liberty views are typical
+only, so timing applies a 10% derate to them.
+
+Throughput budget
+-----------------
+
+The workload is 4 KB records at about 2.5:1 on all four engines, each engine changing dictionary on
+every record, never to one that another engine holds. The requirement is 2.5 times
+``ENGINE_WIDTH`` in decoded bytes a cycle:
+
+- 2.5 x 8 = 20 bytes a cycle for the decoder, or 5 bytes a cycle for each engine
+- 4,096 / 5 = 819 cycles for each 4 KB record on each engine
+
+With three slots the record period of an engine is the largest of T_L (stage L), T_S (stage S), the
+fill port and the fetch.
+
+- **Stage L, four streams.** About a quarter of the literal count, plus the header time.
+- **Stage L, one stream.** At most 1,023 literals. At 1.5 symbols a cycle that is about 682 cycles,
+  about 720 with the header. At one symbol a cycle it would be about 1,060, which misses.
+- **Stage S.** 4,096 bytes at 8 bytes a beat is 512 beats. Sequences at one every two cycles and
+  beats with several segments give about 550 to 650 cycles.
+- **Fill port.** Two passes of at most 264 cycles for each record. One pass runs at a time, so when
+  ``r`` enters L the Huffman pass of ``r + 1`` and the FSE pass of ``r`` run one after the other and
+  must both end within the period. The port is busy 528 cycles of every 819.
+- **Fetch.** About 1.6 KB a record, 52 beats. The read master carries about 8 bytes a cycle for all
+  four engines, and the write master 20 of its 32 bytes a cycle.
+
+The reference model measures T_L and T_S on the workload's one-stream and four-stream records before
+the engine RTL is fixed. If the budget misses, the pipeline changes and the target stays.
+
+.. list-table:: Budget on the workload (model/budget.py)
+   :header-rows: 1
+   :widths: 30 12 12 14 20
+
+   * - records
+     - T_L
+     - T_S
+     - period
+     - bytes a cycle, four engines
+   * - one-stream literals
+     - not yet measured
+     - not yet measured
+     - not yet measured
+     - not yet measured
+   * - four-stream literals
+     - not yet measured
+     - not yet measured
+     - not yet measured
+     - not yet measured
+   * - workload mix
+     - not yet measured
+     - not yet measured
+     - not yet measured
+     - not yet measured
+
+The testbench's workload run reports the sustained figure as ``decoded_bytes_per_cycle``.
+
+Fixed latencies
+---------------
+
+Both bounds hold without contention. They are measured by the engine and reported in
+``PERF_MRD_MAX`` and ``PERF_FILL_MAX``.
+
+Match read, at most 8 cycles round trip. Cycle 0 is the request in the engine's output register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 50
+
+   * - cycle
+     - register
+   * - 1
+     - top edge register
+   * - 2
+     - bank select and address register
+   * - 3
+     - SRAM read
+   * - 4
+     - return register
+   * - 5
+     - top edge register
+   * - 6
+     - engine input register
+
+That is 6 cycles, with 2 left for wire stages.
+
+Shadow fill, at most 264 cycles for each pass (256 row reads plus at most 8 cycles of pipeline),
+from ``fill_req`` in the engine's output register to the last row in its input register. The first
+row follows the same six stages as a match read and the other 255 follow back to back, which gives
+261 cycles. Four engines on four banks fill at once
+without conflict. A second engine on the same bank waits, which is contention and outside the
+bound.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 14 14 40
+
+   * - clock
+     - function
+     - scan shift
+     - uncertainty (setup, hold)
+     - serves
+   * - ``clk``
+     - 1.2 GHz (0.833 ns)
+     - 200 MHz
+     - 25 ps, 8 ps
+     - all of the design except the register port
+   * - ``reg_clk``
+     - 300 MHz (3.333 ns)
+     - 200 MHz
+     - 100 ps, 8 ps
+     - the register port, at the west end of the south band
+
+The clocks are asynchronous to each other. Timing is signed off at SS, 0.63 V, 100 C with 5% OCV
+derates on cells and nets, and at the fast corner.
+
+``clk`` enters on the south edge. The top's tree serves the top registers, the sixteen banks and
+the four partition clock pins, and is balanced against each partition's insertion delay, taken from
+its timing view.
+
+Port budgets count from the mean clock arrival at the port registers, which the SoC's tree is
+balanced to. The top's port registers are kept within the sign-off's skew window of that mean.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20
+
+   * - ports
+     - input and output delay
+   * - ``axi_rd_*``, ``axi_wr_*``
+     - 375 ps
+   * - ``desc_*``, ``cpl_*``
+     - 290 ps
+   * - ``reg_*``
+     - 1.5 ns
+   * - every port in scan shift
+     - 1.0 ns
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain and ``reg_rst_n`` the ``reg_clk`` domain. Both are asynchronous
+and active low at the pins. Each enters a two-flop synchronizer of its domain (``zdec_reset_sync``),
+and both assertion and release are synchronous. All other registers take the synchronized reset
+through their D inputs, since ASAP7's scan flops have no asynchronous reset. Synchronous assertion
+keeps a register from seeing the reset one cycle before its neighbours, which could otherwise let a
+request flop and its address flops disagree for a cycle. Both clocks must run while their reset is
+asserted.
+
+Each engine takes its reset from a registered copy in the top's edge strip, and registers it again
+at its input, so the engines enter and leave reset two cycles after the rest of the top. The
+descriptor queue and dispatcher take the same delayed copy, so no job is sent to an engine that is
+still in reset.
+
+No port accepts a transfer while the logic behind it is in reset. In a ``clk`` reset ``desc_ready``,
+``cpl_valid`` and all AXI valid and ready outputs are low, and a register request waits without
+``reg_ack``. In a ``reg_clk`` reset ``reg_ack`` is low and no request is taken.
+
+``rst_n`` alone
+~~~~~~~~~~~~~~~
+
+- Descriptors and load commands in the queue, records in the engines and completions in the queue
+  are dropped without completions.
+- All dictionaries become invalid, and their parameters, the staging registers, the counts and the
+  performance registers are cleared. Each dictionary must be loaded again.
+- Both AXI masters abandon their transactions. ``rst_n`` is shared with the fabric side of both AXI
+  ports, which drops all outstanding transactions, so no beat of an old read reaches a new record
+  and no write burst is completed with a new record's data. Memory in the output regions of
+  dropped records is not specified. The masters raise a valid only after ``rst_n`` is high at the
+  pin, because their reset is released two or more cycles later.
+- The ``reg_clk`` side keeps working. A register request that has not been acknowledged waits and is
+  performed after the reset ends. A request that the ``clk`` side performed just before the reset
+  can still be acknowledged to the host, and its effect is cleared by the reset like any other
+  register. A load command performed after the reset uses the cleared staging values, so software
+  stages and commands each load again after a ``clk`` reset.
+
+``reg_rst_n`` alone
+~~~~~~~~~~~~~~~~~~~
+
+- The register port clears its request, its holding registers and ``reg_ack``.
+- The ``clk`` domain keeps decoding and keeps all registers.
+- A request in flight is never acknowledged. It has been performed once if the ``clk`` side had
+  performed it before it saw the request fall, and not at all otherwise. A load command that is
+  waiting for room in the descriptor queue is dropped.
+- After the reset the port takes a new request only once the crossing is idle, which the minimum
+  length below guarantees.
+
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+A reset must be long enough to be sampled, to pass the reset pipeline, and to leave the register
+crossing in a state that both sides agree on. A pulse of ``L`` cycles at a pin gives a synchronized
+reset of at least ``L - 1`` cycles, because the first sampling edge can be lost to metastability.
+Below, ``T`` is the ``clk`` period (0.833 ns) and ``P`` the ``reg_clk`` period (3.333 ns, or 4 ``T``).
+
+For ``rst_n``, the ``clk`` side must stay in reset until the register port has reacted to an
+acknowledge raised just before the reset. Otherwise the ``clk`` side would see the request still
+high after the reset and perform it a second time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 14
+
+   * - step
+     - clk cycles
+   * - engines enter reset and their outputs are clear at the top's input registers
+     - 3
+   * - an acknowledge captured by the ``reg_clk`` synchronizer at the last edge before the reset
+       passes its second stage and drops the request (2 P)
+     - 8
+   * - the fall passes the ``clk`` synchronizer, one edge possibly lost (3 T), and is sampled (1 T)
+     - 4
+   * - synchronized reset needed (the larger of 3 and 8 + 4)
+     - 12
+   * - pin, with the lost first edge
+     - 13
+
+We round this up to a whole number of ``reg_clk`` periods, which leaves three cycles of margin for
+the phase between the clocks. The minimum length of ``rst_n`` is therefore 16 ``clk`` cycles
+(13.3 ns). The fabric's reset must fit in the same pulse.
+
+For ``reg_rst_n``, the ``reg_clk`` side must stay in reset until the ``clk`` side has seen the
+request fall and the port has seen the acknowledge fall.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 14
+
+   * - step
+     - reg_clk cycles
+   * - the request falls at the first reset edge, the ``clk`` side sees it through its
+       synchronizer and drops the acknowledge, finishing an access in progress (5 T), and the
+       first ``reg_clk`` synchronizer stage takes the fall at the next clean edge
+     - 2
+   * - the second stage (1 P), and the port samples it (1 P)
+     - 2
+   * - synchronized reset needed
+     - 4
+   * - pin, with the lost first edge
+     - 5
+
+With the same margin of three cycles, the minimum length of ``reg_rst_n`` is 8 ``reg_clk`` cycles
+(26.7 ns).
+
+The testbench applies each reset at its minimum length, alone and together, from random
+start states and in each cycle of a register transfer.
+
+Crossings
+---------
+
+The register request is the only crossing between the clocks. It is a four-phase handshake of two
+single bits, each through a ``zdec_sync2`` two-flop synchronizer.
+
+1. The ``reg_clk`` side takes a request from the port when it is idle and its synchronized
+   acknowledge is low. It loads write enable, address and data into holding registers and raises
+   its request in the same edge.
+2. The ``clk`` side sees the request through its synchronizer, copies the held fields into ``clk``
+   registers and performs the access. A read is performed at once. A load command waits until the
+   descriptor queue has room. The read data goes into a holding register without reset, and the
+   acknowledge is raised.
+3. The ``reg_clk`` side sees the acknowledge, captures the read data, drops its request and raises
+   ``reg_ack``.
+4. The ``clk`` side sees the request fall and drops the acknowledge. If the request falls before the
+   access has been performed, which only a ``reg_rst_n`` reset can cause, the access is dropped.
+
+The held fields change no earlier than one ``reg_clk`` period after the request rises, even in a
+reset, and the ``clk`` side copies them at most three ``clk`` cycles (2.5 ns) after it rises. The
+read data is stable from before the acknowledge rises until the next access. Its holding register
+has no reset, so that a value acknowledged just before a ``clk`` reset reaches the ``reg_clk`` side
+intact. The held buses are constrained to one period of the receiving clock with
+``set_max_delay -ignore_clock_latency``, and their hold checks are removed. Synchronizer stages
+carry no logic between them.
+
+Scan
+----
+
+Scan uses muxed-D scan flops (``SDFH``). Their output is inverted, and the stitching takes that into
+account. Chains are per clock domain and are stitched by the flow after placement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 40
+
+   * - chains
+     - registers
+   * - 0 to 15
+     - engine ``e`` chain ``c`` on ``scan_in[4e+c]`` and ``scan_out[4e+c]``, ``clk``
+   * - 16
+     - top, ``clk``
+   * - 17
+     - top, ``reg_clk``
+
+``scan_en`` selects the scan input of all scan flops and drives the test enable of all clock gates,
+so the gates pass the clock during shift. The synchronizer stages (both reset synchronizers and the
+crossing's two synchronizers) are not scanned. In scan mode both resets are held high, and the
+synchronous reset of a scan flop acts only through its functional input, which shift does not use.
+Both clocks shift at 200 MHz.
+
+Clock gating
+------------
+
+Clock gates stop idle units. Each gate is a ``zdec_clock_gate`` whose enable comes from a register
+of the same clock, and whose test enable is ``scan_en``.
+
+- Each of the four Huffman decoders in an engine.
+- The FSE decoder and the executor in an engine.
+- The logic of each of the sixteen banks at the top.
+
+Floorplan
+---------
+
+All sizes in this section are estimates until the first synthesis and placement.
+
+The die is a 5:4 rectangle. A south band holds the AXI masters, the descriptor and completion
+queues, the dispatcher and, at its west end, the register block. Above it stand two columns of two
+partitions, and between the columns the spine holds the sixteen banks and their crossbars.
+
+Partition size
+~~~~~~~~~~~~~~
+
+Each partition starts at 62% utilization, counted as the standard-cell area plus the macro area over
+the core area. We take 0.145 um² as the mean area of a cell with scan flops and buffers included,
+which the first synthesis replaces.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20
+
+   * - item
+     - area (um²)
+   * - 12 ``fakeram_256x128`` at 16.72 x 84.0 um
+     - 16,854
+   * - 8 ``fakeram_256x64`` at 16.72 x 42.0 um
+     - 5,618
+   * - 2 ``fakeram7_256x34`` at 8.93 x 42.0 um
+     - 750
+   * - 62,000 cells at 0.145 um²
+     - 8,990
+   * - total
+     - 32,212
+   * - core at 62%
+     - 51,955
+
+We plan each partition at 236 x 220 um (51,920 um²). Two rows of the 84 um tall macros and the
+logic between them fill the height.
+
+Inside an unmirrored partition (pins on the west edge), the input ring and the executor with its
+history sit next to the pins, the literal buffer and the FSE decoder in the middle, and the four
+Huffman decoders at the far side. Each Huffman decoder's logic sits between its active and shadow
+tables, which face it, so that the symbol loop through the SRAM stays short. The FSE tables face the
+FSE logic in the same way.
+
+Spine
+~~~~~
+
+The sixteen banks stand in four columns of four. The macros have all pins on one edge (M4), so the
+columns come in two pairs that face a logic channel holding their crossbar: the context-cache pair
+to the west and the content-store pair to the east. Edge-register strips run along both sides of
+the spine, next to the partitions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20
+
+   * - item
+     - width (um)
+   * - four bank columns at 33.25 um
+     - 133
+   * - two crossbar channels
+     - 2 x 20
+   * - two edge-register strips
+     - 2 x 13.5
+   * - spine
+     - 200
+
+The keep-out must also fall in the spine, at least 10 um from the partitions. With partition width
+``Wp``, spine width ``S`` and margin ``m`` at each side of the die, the die is ``2 Wp + S + 2m`` wide
+and the keep-out with its halo (40 um across) starts at 40% of that less 20 um. Setting its start at
+least 10 um east of the west column gives ``S >= 0.5 Wp + 75 + 0.5 m``, which is 196 um for
+``Wp`` = 236 um and ``m`` = 6.5 um. The 200 um spine meets it.
+
+Die
+~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20
+
+   * - item
+     - size (um)
+   * - width: 6.5 + 236 + 200 + 236 + 6.5
+     - 685
+   * - height at 5:4
+     - 548
+   * - south band
+     - 60
+   * - two partitions and the channel between them: 220 + 12 + 220
+     - 452
+   * - left above the partition columns
+     - 36
+
+The west column holds ``u_engine0`` (south) and ``u_engine1`` (north), mirrored about the vertical
+axis so that their pin edge faces east. The east column holds ``u_engine2`` (south) and
+``u_engine3`` (north), unmirrored, pin edge facing west. The channel between the two partitions of a
+column is at most 12 um.
+
+Keep-out
+~~~~~~~~
+
+The SoC's thermal and voltage monitor needs 30 x 30 um plus a 5 um halo, centered 40% across from
+the west edge and 70% up. On the planned die that is (274, 383.6) um, and with its halo it spans
+x 254 to 294 um and y 363.6 to 403.6 um. It lies 11.5 um east of the west column. No cells, macros
+or M1 to M4 routing go inside it, and buses pass over it on M5 to M7.
+
+The keep-out falls on the west bank column (x 256 to 289.25 um), which is therefore split three and
+one: three banks from y 64 to 316 um below it, and one from 408 to 492 um above it. The keep-out
+also reaches 4.75 um into the western crossbar channel, which routes around it.
+
+Pins and layers
+~~~~~~~~~~~~~~~
+
+- Die, south edge: ``clk``, ``rst_n``, ``desc_*``, ``cpl_*``, ``axi_rd_*`` and ``axi_wr_*``, 848 pins
+  next to their units in the band.
+- Die, west edge: ``reg_*`` and ``scan_*``, 122 pins.
+- Partition: all signal pins on the spine edge, on M4 and M6, grouped by bus in the order that the
+  spine's buses reach the edge, with the south band's buses lowest and the clock pin at mid-height.
+  Mirroring keeps a pin's height, so one pin plan serves all four placements. That is 898 inputs
+  and 125 outputs on a 220 um edge.
+- The top routes on M1 to M7 and keeps M8 and M9 for power. Partitions route on M1 to M6. Over a
+  partition only M7 is free to the top, and it runs vertically, so all connections from the top to a
+  partition land on its spine edge.
+
+Power grid
+----------
+
+- Top: an M8/M9 mesh over the die, fed at the SoC's bump sites, with via stacks down to the
+  partitions' M6 supply pins and to the top's M5/M6 straps and M1/M2 rails.
+- Partition: M1/M2 rails and M5/M6 straps, with the supply pins on M6.
+
+Static IR drop is limited to 2.5% of 0.63 V (15.75 mV) on each rail, and the drops of the two levels
+add. We give the engine 0.5% (3.15 mV) and the top 2.0% (12.6 mV). The engine's grid is short and
+dense and carries only the partition's current from M6 down, while the top's mesh carries the
+current of all four partitions and the banks from the bumps.
+
+Macro power is taken as an estimate for a macro accessed every cycle: 4.0 mW for a 256x256, 2.5 mW
+for a 256x128, 1.5 mW for a 256x64 and 1.0 mW for a 256x34. That is 44 mW of macros in each engine
+and 64 mW at the top. Cell power comes from the workload run's activity.
+
+Partition budgets
+-----------------
+
+One budget set holds in all four placements. Each engine port is a register on both sides of the
+edge, so each path between the levels has one partition segment and one top segment.
+
+- An input may use 40% of the period (333 ps) from its pin to its first register, and an output 40%
+  from its register to its pin.
+- The top's wiring gets the remaining 60% less the setup uncertainty, 475 ps. In the partition's
+  constraints this is an input and output delay of 475 ps.
+- Budgets at both levels count from the mean clock arrival at the port registers. The top's tree
+  reaches each partition's clock pin early by that partition's insertion delay, so that the two
+  means line up.
+- The hold budget of an input is the shortest clock-to-output of the top's edge register plus its
+  shortest wire, not zero, so that inputs need no hold buffers.
+
+Flat timing across both levels with extracted parasitics checks the budgets at the slow and fast
+corners.
+
+ECO design-in
+-------------
+
+After sign-off the match-window check is added as an ECO on the routed database. A record whose
+match offset reaches beyond the bytes decoded plus the dictionary's content aborts, writes nothing
+more, and completes with WINDOW (7). The frozen design is prepared for it:
+
+- The sequence resolver holds the full offset, the output position at the start of the match and
+  the dictionary's content size, so the check is one comparison there (offset above position plus
+  content size). An offset compared after resolution would alias a legal one.
+- The resolver's corrupt flag already travels with each queue entry and stops the record in sequence
+  order with no further writes. The ECO joins the new comparison to that flag and selects code 7.
+  Its sequence writes nothing, as for a flagged corrupt sequence, and precedence stays as listed
+  under Precedence, with the window check after the corrupt checks of the same sequence.
+- Address 0x05C, the count for status 7, reads 0 in the frozen design and is kept for the ECO.
+- Each partition carries spare cells, marked dont_touch, next to the resolver and the executor, with
+  free placement area around them.
+- The ECO keeps the outline, the ports and the macro placement, and moves at most 2% of each
+  partition's cells.
+
+Sizes
+-----
+
+The plan is 35,000 cells at the top and 62,000 in each engine, about 283,000 in all, with 104
+macros. After the first synthesis ``ENGINE_WIDTH`` is set to come nearest 283,000 cells, but not
+below 8, since a narrower engine loses Huffman decoders and their macros. A width above 8 raises the
+throughput target with it, so the budget is run again at the chosen width before it is fixed. No
+synthesis, layout or budget run has been made for the figures in this document yet.
