@@ -4,8 +4,10 @@ Design review
 The plan was reviewed before design work by readers who had no part in it and had only the
 requirements and the plan. They worked concrete cases through it and recomputed its budgets, and
 reported only faults they could show. Rows R1 to R11 come from that review, and R12 to R16 from a
-second reading of the revised plan. Every row held for the plan, and the plan was changed as the
-table says. Where a covering run does not exist yet, the case stays open until it runs.
+second reading of the revised plan. Rows R17 to R26 come from a review of the plan after it gained
+the third slot and the reference model's first figures. Every row held for the plan, and the plan
+was changed as the table says. Where no test or run covers a case yet, the row says open, and the
+case stays open until one runs.
 
 .. list-table::
    :header-rows: 1
@@ -129,7 +131,97 @@ table says. Where a covering run does not exist yet, the case stays open until i
        sections must fit the block, and ring space follows the descriptor's length.
      - test=directed, model self-test
 
+   * - R17
+     - Engine 0 alternates d0 and d1 and engine 3 d6 and d7, every engine holds three records and a
+       d1 descriptor is at the head. Engine 3 drops to two records first, so the holder-first rule
+       sends d1 there. Both engines then fill from bank 1, round robin stretches each pass to about
+       512 cycles, and engine 0's fill port needs 776 of its 819 cycles, or 1,024 once both of its
+       passes are shared.
+     - serious
+     - A descriptor for ``d`` goes only to the engine that holds ``d`` and waits while it is full.
+       Only when no engine holds ``d`` does it go to the least-loaded engine with a free slot. A
+       dictionary is then never on two engines and no bank serves two engines. A run of records on
+       one dictionary uses one engine.
+     - test=workload (FIGURE table_fill_cycles), test=mixed
+   * - R18
+     - Record ``r - 1`` is in S with 6,000 literals unread, and ``r`` enters L with 4,000
+       four-stream literals at positions 6,000 to 10,000. Stream 4 writes its first literal at
+       9,000, which is buffer byte 808, not yet read by S.
+     - serious
+     - Every literal-buffer write waits until its position is below the consumed position plus
+       8,192, each write on its own, so streams 1 to 3 go on. S never waits for L, so there is no
+       deadlock.
+     - test=directed in part (two records of about 8 KB of raw literals back to back on dictionary
+       1). Four-stream literals written ahead of S are open.
+   * - R19
+     - Record A on engine 0 writes 4 KB, its ``done_`` comes at cycle 1,000 and its last write
+       response at 1,250. Record B behind it is SOFTWARE with ``done_`` at 1,005 and would complete
+       first, against the rule that completions of one engine leave in dispatch order.
+     - serious
+     - A record also waits for every earlier record of its engine to complete.
+     - test=short, test=directed (the bench checks the order per engine)
+   * - R20
+     - A 16-beat write burst is 512 bytes, while an engine's buffer holds 128. W data cannot
+       interleave, so one engine holds the W channel for 64 cycles while the others stall, which
+       gives about 8 bytes a cycle.
+     - serious
+     - A burst is issued only for 32-byte beats already packed, at most four with 16 credits, so W
+       never waits on an engine.
+     - test=workload (FIGURE decoded_bytes_per_cycle)
+   * - R21
+     - ``rst_n`` falls at edge 0, the synchronizer output falls at edge 2 or 3 and the AXI valids
+       clear one edge later. For three or four cycles a valid can be high while a fabric that uses
+       ``rst_n`` directly is in reset.
+     - minor
+     - The fabric must take ``rst_n`` through a synchronizer of at least three ``clk`` stages, an
+       integration rule in the interface specification. The valids are not gated with the raw pin,
+       because the raw reset must reach only synchronizer chains.
+     - open (no test at the SoC level)
+   * - R22
+     - Output word ``w`` goes to history bank ``w mod 4``, and a match at offset 32 reads word
+       ``w - 4`` in the same bank in the same cycle.
+     - minor
+     - The read wins and the write waits in a small buffer. The stall counts in T_S.
+     - open until the executor's stalls are measured
+   * - R23
+     - The sizing rule can choose a width that misses throughput. At width 10 the period must be
+       655 cycles and at 12 546, while one-stream stage L stays at about 720.
+     - minor
+     - ``ENGINE_WIDTH`` stays 8.
+     - model budget report at widths 10 and 12 (23.30 bytes a cycle against 25, 23.45 against 30)
+   * - R24
+     - The keep-out with its halo starts at x 254 um over y 363.6 to 403.6 um, inside the west
+       edge-register strip (x 242.5 to 256 um), and ``u_engine1``'s clock pin at y 402 um is in
+       that band.
+     - minor
+     - The flow blocks the strip there and places ``u_engine1``'s edge registers and clock route in
+       the remaining 11.5 um.
+     - floorplan check in CI on the placed top (keep-out clear)
+   * - R25
+     - The ECO might need logic in the top, which has no spare cells.
+     - minor
+     - The completion counts are one array of eight indexed by the status code, so the count for
+       status 7 at 0x05C already exists in the frozen top and reads 0. The ECO touches only the
+       engines.
+     - open in the frozen design (no test reads 0x05C yet), ECO directed run
+   * - R26
+     - The plan gave no threshold-voltage plan for the 25% SLVT cap, no fast corner and no largest
+       offset code.
+     - minor
+     - RVT for flops and clock buffers, LVT by default, SLVT only where timing repair needs it,
+       counted by a script of the project. Fast corner FF, 0.77 V, 0 C from the kit. Largest
+       offset code 31, with offset values up to 2^32 - 1 held in full in 32 bits.
+     - sign-off timing at the fast corner. The threshold-voltage count and a record with offset
+       code 31 are open.
+
 Cases that held up in the first review: the active and shadow table swap never overwrites a table
 in use, the context-cache row of 96 + 64 + 64 + 32 bits fills the 2,048, 512, 512 and 256 entries,
 the Huffman loop through its SRAM uses about 580 of the 808 ps available, and the match read needs
 neither of its two spare wire stages.
+
+Cases that held up in the review of the changed plan: 62.04% partition utilization, 898 inputs
+and 125 outputs per partition on the spine edge, a 685 x 548 um die, a spine of at least 196.25 um
+against 200, the port budget of 333 + 475 + 25 = 833 ps, the match read in 6 stages, the fill pass
+in 261 cycles, about 510 ps of logic in the Huffman loop, the fill port busy 528 of 819 cycles, a
+ring that holds three 1.6 KB records, a completion queue of 16, reset lengths rounded from 13 to 16
+and from 5 to 8 cycles, bit layouts that add up, 104 macros and IR drops of 3.15 and 12.6 mV.

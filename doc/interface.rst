@@ -33,7 +33,8 @@ Top ports
      - in
      - 1
      - async
-     - ``clk`` domain reset, shared with the fabric side of both AXI ports
+     - ``clk`` domain reset, shared with the fabric side of both AXI ports (see Resets at the
+       ports)
    * - ``desc_valid``, ``desc_ready``
      - in, out
      - 1, 1
@@ -180,7 +181,8 @@ that is taken gets exactly one completion, unless ``rst_n`` drops it first.
      - decoded byte count, the bytes sent in write bursts for this record
 
 A record completed by the dispatcher has count 0. The completion of a record that writes is issued
-only after the response to its last write burst.
+only after the response to its last write burst. A record decoded by an engine, whether it writes
+or not, completes only after every earlier record of that engine.
 
 AXI read master
 ---------------
@@ -229,7 +231,7 @@ AXI write master
    * - beat
      - 32 bytes, ``awsize`` = 5, ``awaddr[4:0]`` = 0
    * - burst
-     - ``awburst`` = INCR (1), 1 to 16 beats, never crossing a 512-byte boundary
+     - ``awburst`` = INCR (1), 1 to 4 beats (``awlen`` 0 to 3), never crossing a 512-byte boundary
    * - ID 0 to 3
      - output of engine 0 to 3
    * - ``wstrb``
@@ -241,6 +243,10 @@ A record's output goes to the bytes from its output address up to its count, and
 of that region is written once, in address order. Bytes beyond the count are never written, so
 memory there keeps its old value. W beats follow the order of their AW transfers, and the master
 may present a burst's W beats before or after its AW transfer.
+
+A burst is issued only for 32-byte beats that are already packed, and an engine's 16 output
+credits cover at most four of them. Once the first W beat of a burst is presented, ``wvalid`` stays
+high until the burst's last beat is taken.
 
 A response other than OKAY to any burst of a record gives WRITE_ERROR. The rest of the record is
 still written.
@@ -357,6 +363,11 @@ registers are ignored. The registers below are reset by ``rst_n`` and kept throu
      - RO
      - 0
      - completions with status 6
+   * - 0x05C
+     - COUNT_WINDOW
+     - RO
+     - 0
+     - completions with status 7, which the frozen design never sends
    * - 0x060
      - COUNT_LOAD_ERROR
      - RO
@@ -383,9 +394,11 @@ registers are ignored. The registers below are reset by ``rst_n`` and kept throu
      -
      - any write clears all COUNT and PERF registers
 
-Write-only registers read 0. Counts are 32 bits and wrap. Address 0x05C, the count for status 7, is
-kept for the ECO and reads 0 in the frozen design. The count and performance registers include a
-record by the time its completion has entered the completion queue.
+Write-only registers read 0. Counts are 32 bits and wrap. The counts at 0x040 to 0x05C are one
+array indexed by the status code (address 0x040 + 4 x status), so COUNT_WINDOW reads 0 in the
+frozen design and counts once the ECO sends status 7. Codes 8 to 15 are never sent and have no
+count. The count and performance registers include a record by the time its completion has
+entered the completion queue.
 
 ``PERF_MRD_MAX`` counts from the cycle the request is in the engine's output register to the cycle
 the row is in its input register, and saturates at 31. ``PERF_FILL_MAX`` counts from ``fill_req`` in
@@ -567,6 +580,12 @@ acknowledged, and its effect is then cleared by the reset. A request that ``reg_
 never acknowledged, and has been performed once or not at all. The host must issue it again if it
 needs it.
 
+The AXI fabric that shares ``rst_n`` must take it through a synchronizer of at least three ``clk``
+stages, with synchronous assertion and release. The decoder's AXI valids can stay high for up to
+four ``clk`` cycles after the pin falls, and a fabric with a shorter chain would be in reset while a
+valid is still high. The decoder does not gate its valids with the raw pin, because the raw reset
+reaches only its synchronizer.
+
 Ordering and shared resources
 -----------------------------
 
@@ -593,14 +612,15 @@ Ordering and shared resources
      - does not change the queued command, and is used by the next one
    * - the loader and engines on bank ``d``
      - cannot meet, because the loader starts only when no engine holds a record of ``d``
-   * - two engines reading one content-store bank
-     - round-robin per bank. Each engine gets its rows in request order and the same data as
-       without contention, and the 8-cycle bound does not apply.
-   * - two engines filling from one context-cache bank
-     - round-robin per bank. Each pass gets rows 0 to 255 in order, and the 264-cycle bound does not
-       apply.
+   * - descriptors of one dictionary
+     - all go to the engine that holds the dictionary while it holds any record of it, as the
+       Dispatcher section of the design specification states. A descriptor whose holder has three
+       records waits at the head, and the descriptors behind it wait too.
+   * - two engines on one content-store or context-cache bank
+     - cannot happen, because a dictionary is never on two engines. The banks' arbiters are
+       round-robin, and the 8-cycle and 264-cycle bounds hold.
    * - completions of one engine
-     - in dispatch order
+     - in dispatch order, whatever each record writes
    * - completions across engines, and of records completed by the dispatcher
      - order free
    * - write bursts of one record

@@ -118,9 +118,10 @@ The checks below are made in this order, and the first that applies sets the sta
 3. Block header. A reserved block type, a length that does not match ``Block_Size`` as stated in
    Bounds, or a ``Block_Size`` above 8,192 gives CORRUPT.
 4. Literals section. Compressed literals give SOFTWARE. A ``Regenerated_Size`` above 8,192, a
-   section that runs past the block, or a four-stream jump table that does not fit (a section
-   shorter than 6 bytes, an empty fourth stream, or a literal count too small to give the fourth
-   stream its share) gives CORRUPT.
+   section that runs past the block, a four-stream section shorter than 6 bytes or with fewer
+   than 6 literals, or a jump table that leaves the fourth stream no byte gives CORRUPT. Streams
+   1 to 3 of a four-stream section each decode ``ceil(n / 4)`` of its ``n`` literals and stream 4
+   the rest, which is 0 for 6 and 9 literals.
 5. Sequences section header. Any ``FSE_Compressed_Mode`` gives SOFTWARE. Nonzero reserved bits, a
    header or RLE symbol past the block's end, an RLE symbol above the largest code, bytes left over
    after a section of zero sequences, or a sequence bitstream that is empty or has no end mark in
@@ -128,11 +129,21 @@ The checks below are made in this order, and the first that applies sets the sta
 6. Decoding faults give CORRUPT. A Huffman stream with no end mark, a table entry of length 0 or
    longer than the bits left, or a stream that does not end exactly on its first bit after its
    literal count is found in stage L, before any output, so the record writes nothing. The
-   other faults are flagged on a sequence: a read past the start of the sequence bitstream, a table
-   symbol above the largest code, an offset that resolves to 0 (``Repeated_Offset1 - 1`` included),
-   a literal length that runs past the remaining literals, and, on the last sequence, a bitstream
-   that does not end exactly on its first bit. Bytes of earlier sequences are written, and the
-   flagged sequence writes nothing, not even its literals.
+   other faults are flagged on a sequence, listed below. The record stops at the first flagged
+   sequence. Bytes of earlier sequences are written. The flagged sequence writes nothing, not even
+   its literals, and the literals that follow the last sequence are not written either.
+
+   - A read past the start of the sequence bitstream flags the sequence whose decode step ran
+     short. The step of a sequence reads its offset, match-length and literal-length bits and
+     then, for every sequence but the last, the three state updates. A short read of the initial
+     states flags the first sequence.
+   - Bits left over after the last sequence's bits flag the last sequence, so a record with a
+     leftover bit writes nothing of its last sequence.
+   - A table symbol above the largest code (35 for literal lengths, 52 for match lengths and 31
+     for offsets) flags its sequence.
+   - An offset that resolves to 0 (``Repeated_Offset1 - 1`` included) or a literal length that
+     runs past the remaining literals flags its sequence.
+
 7. OVERFLOW ends the record at the first byte that would pass its output limit. The bytes up to the
    limit are written. Items 6 and 7 are taken in output order, so whichever is reached first ends
    the record.
@@ -155,10 +166,14 @@ A completion is issued when all of these hold:
 - the engine's ``done_`` for the record has arrived
 - every byte that ``done_`` counts has been sent in a write burst
 - every write burst of the record has its response
+- every earlier record of the same engine has completed
 
-A record that writes nothing completes as soon as ``done_`` arrives. The write master packs output
-into 32-byte beats, so the last bytes of a record can sit in the packer after ``done_``. The second
-condition keeps the completion behind them.
+A record that writes nothing completes once ``done_`` arrives and the records before it on its
+engine have completed. The write master packs output into 32-byte beats, so the last bytes of a
+record can sit in the packer after ``done_``. The second condition keeps the completion behind
+them. The last condition keeps the dispatch order of each engine. Without it a SOFTWARE record
+whose ``done_`` arrives at cycle 1,005 would complete ahead of the 4 KB record before it, whose
+``done_`` came at cycle 1,000 but whose last write response comes at 1,250.
 
 Completions of one engine leave in dispatch order. Across engines, and between engine records and
 records completed by the dispatcher, the order is free.
@@ -172,17 +187,29 @@ behind it wait with it.
 Each engine holds at most three records, one in each of its slots (see Engine). A record is held
 from the cycle it is dispatched until its ``done_`` arrives. A descriptor for dictionary ``d`` goes:
 
-1. to the engine that already holds ``d``, if that engine holds fewer than three records
-2. otherwise to the engine that holds the fewest records, the lowest engine number on a tie
-3. otherwise it waits
+1. to the engine that holds ``d``, if there is one, and it waits while that engine holds three
+   records
+2. if no engine holds ``d``, to the engine that holds the fewest records (the lowest engine number
+   on a tie), and it waits while that engine holds three records
+
+A dictionary is therefore never on two engines at once, so no context-cache or content-store bank
+is ever read by two engines. The banks' round-robin arbiters are kept so that the crossbars do not
+depend on the dispatch rule. Note that a stream of records on one dictionary uses one engine, and
+that a descriptor waiting for its holder also holds up the descriptors behind it.
 
 Before it dispatches a descriptor or completes one itself, the dispatcher reserves an entry in the
 completion queue (16 entries). Completions therefore need not be dropped or held back inside
 an engine while ``cpl_ready`` is low. When no entry is free, the head waits, the descriptor queue
 fills and ``desc_ready`` falls.
 
-Under the workload each engine alternates between two dictionaries and no two engines share one, so
-the holder-first rule keeps each dictionary on one engine and fills do not meet on a bank.
+Under the workload (dictionary ``2 (i mod 4) + ((i div 4) mod 2)`` for descriptor ``i``) engine
+``e`` takes dictionaries ``2e`` and ``2e + 1`` in turn, and descriptor ``i`` goes to engine
+``i mod 4``.
+
+We do not let a second engine take a dictionary that is held, even when the holder is full. With
+that allowed, engines 0 and 3 could both hold dictionary 1 and share bank 1. Round robin then
+stretches each fill pass to about 512 cycles, and engine 0's fill port needs 776 of its 819 cycles,
+or 1,024 once both of its passes are shared.
 
 Load fence
 ~~~~~~~~~~
@@ -289,12 +316,16 @@ Top units
   image, 256 rows each.
 - **Write master.** Packs each engine's output into 32-byte beats, writes bursts at the output
   address on the engine's ID, returns an output credit to the engine for each beat it takes, and
-  counts each record's bursts against their responses.
+  counts each record's bursts against their responses. A burst is issued only for 32-byte beats
+  that are already packed, which is at most four for the 16 credits of an engine, so the W channel
+  never waits on an engine. A 16-beat burst (512 bytes) would hold W for 64 cycles while one
+  engine filled it 8 bytes at a time, and the other engines would stall behind it.
 - **Completion queue.** Sixteen entries, reserved by the dispatcher.
 - **Register block.** The register port, its crossing, the registers and counters.
 - **Context cache and fill crossbar.** Eight ``fakeram7_256x256`` banks. A fill pass streams the 256
-  rows of one bank to one engine back to back. Two engines asking for the same bank are served in
-  round-robin order, and each still receives rows 0 to 255 in order.
+  rows of one bank to one engine back to back. Two engines asking for the same bank would be served
+  in round-robin order, each still receiving rows 0 to 255 in order, but the dispatch rule never
+  puts one dictionary on two engines.
 - **Content store and match crossbar.** Eight ``fakeram7_256x256`` banks. Engine row reads go to the
   banks with round-robin arbitration per bank, and each engine receives its responses in request
   order, with at most 8 reads outstanding.
@@ -342,6 +373,30 @@ L. With two slots, ``r - 2`` would still be in S at that time, ``r`` could not b
 Huffman fill and the fetch would fall in series with ``r``'s literal decode. A one-stream record near
 1,023 literals would then take 264 + 720 = 984 cycles against the 819 allowed.
 
+Literal buffer space
+~~~~~~~~~~~~~~~~~~~~
+
+Stage L of record ``r`` writes literals while stage S of ``r - 1`` is still reading its own.
+Literal-buffer positions are absolute and grow across records, and the sequence path reports the
+position up to which it has consumed literals. Every literal-buffer write waits until its position
+is below that consumed position plus 8,192. The wait applies to each write on its own, so in a
+four-stream section a stream that has run ahead waits while streams 1 to 3 go on. Stage S never
+waits for stage L, so the wait cannot deadlock.
+
+The streams need the per-write rule because stream 4 starts three quarters of the way into its
+record's literals. With 6,000 literals of ``r - 1`` unread and 4,000 four-stream literals of ``r``
+placed at 6,000 to 10,000, stream 4 would write its first literal at 9,000, which is buffer byte
+808 and not yet read by S.
+
+History banks
+~~~~~~~~~~~~~
+
+Output word ``w`` (8 bytes) is written to history bank ``w mod 4``. A match at offset 32 reads word
+``w - 4``, which is in the same bank, in the same cycle. The read takes the bank and the write
+waits in a small buffer, and the executor stalls when that buffer is full. The stall counts in T_S.
+The model's budget below leaves it out, so its T_S is a lower bound until the executor's stalls
+are measured.
+
 Units
 ~~~~~
 
@@ -363,10 +418,13 @@ In data-flow order:
 5. **Literal buffer.** 8 KB in two ``fakeram_256x128``, interleaved by 16-byte row.
 6. **FSE decoder.** Literal-length and match-length tables (active and shadow, one
    ``fakeram_256x64`` each), offset tables (two ``fakeram7_256x34``), the predefined tables and the
-   repeat offsets. One sequence every two cycles.
+   repeat offsets. One sequence every two cycles. The largest offset code is 31 (Zstandard
+   Compression Format (RFC 8878 text), section Offset codes), so an offset value can reach
+   2^32 - 1, and it is held in full in 32 bits.
 7. **Sequence resolver and queue.** Turns each offset into a source in the history or the content
    store, splits a match that runs past the end of the content, and flags corrupt sequences. The
-   flag travels with the queue entry.
+   flag travels with the queue entry. The resolver keeps the full 32-bit offset, which the ECO's
+   window check compares.
 8. **Executor.** Copies literals and matches into output beats of ``ENGINE_WIDTH`` bytes, several
    segments to a beat, and stops on a flagged entry in sequence order. History of 8 KB in four
    ``fakeram_256x64`` banks of 8-byte words, interleaved by word. Content rows are requested over
@@ -438,48 +496,101 @@ fill port and the fetch.
 - **Stage L, one stream.** At most 1,023 literals. At 1.5 symbols a cycle that is about 682 cycles,
   about 720 with the header. At one symbol a cycle it would be about 1,060, which misses.
 - **Stage S.** 4,096 bytes at 8 bytes a beat is 512 beats. Sequences at one every two cycles and
-  beats with several segments give about 550 to 650 cycles.
+  beats with several segments were planned at about 550 to 650 cycles. The model measures 541 on
+  four-stream records and 936 on one-stream records, which carry twice as many sequences.
 - **Fill port.** Two passes of at most 264 cycles for each record. One pass runs at a time, so when
   ``r`` enters L the Huffman pass of ``r + 1`` and the FSE pass of ``r`` run one after the other and
   must both end within the period. The port is busy 528 cycles of every 819.
 - **Fetch.** About 1.6 KB a record, 52 beats. The read master carries about 8 bytes a cycle for all
   four engines, and the write master 20 of its 32 bytes a cycle.
 
-The reference model measures T_L and T_S on the workload's one-stream and four-stream records before
-the engine RTL is fixed. If the budget misses, the pipeline changes and the target stays.
+The reference model measured T_L and T_S on the workload before the engine RTL was fixed. The
+run is ``python3 model/budget.py`` on the vector set ``workload`` (``tests/cases/vectors/workload``,
+48 records of 4 KB, 24 of each kind). The text dictionaries (even ``d``) give four-stream literals
+and the binary ones (odd ``d``) one stream. The model's assumptions are listed at the top of the
+script. It leaves out output credits, the history bank stall and any contention. It also runs the
+engines independently and so leaves out the wait of a descriptor at the head of the queue for its
+holder. On this set no engine falls three records behind another, so that wait would not bind,
+but over a longer run it ties the four engines to the slowest one.
 
-.. list-table:: Budget on the workload (model/budget.py)
+.. list-table:: Mean cycles a record at ``ENGINE_WIDTH`` 8, fill pass 264 cycles
    :header-rows: 1
-   :widths: 30 12 12 14 20
+   :widths: 22 10 10 10 12 10 12 10 16
 
    * - records
+     - bytes in
+     - literals
+     - sequences
      - T_L
+     - T_L at 1 a cycle
      - T_S
-     - period
-     - bytes a cycle, four engines
+     - period (worst)
+     - bytes a cycle, four engines on this kind only
    * - one-stream literals
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
+     - 1,649
+     - 781
+     - 462
+     - 428
+     - 789
+     - 936
+     - 936 (1,051)
+     - 17.51
    * - four-stream literals
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
-   * - workload mix
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
+     - 1,496
+     - 1,611
+     - 226
+     - 411
+     - 411
+     - 541
+     - 541 (589)
+     - 30.30
 
-The testbench's workload run reports the sustained figure as ``decoded_bytes_per_cycle``.
+The period of a record is the largest of T_L, T_S and the two fill passes (528 cycles). On the
+workload's mix the model runs each engine's records through its three slots:
+
+.. list-table:: Workload mix, steady state from the second record's end
+   :header-rows: 1
+   :widths: 12 12 12 16
+
+   * - engine
+     - records
+     - last record done (cycle)
+     - bytes a cycle
+   * - 0
+     - 12
+     - 9,150
+     - 5.84
+   * - 1
+     - 12
+     - 10,328
+     - 5.13
+   * - 2
+     - 12
+     - 9,255
+     - 5.71
+   * - 3
+     - 12
+     - 9,475
+     - 5.59
+
+Four engines give about 22.3 bytes a cycle (22.27) against the 20 required on the workload, which
+mixes the two kinds, so the target is met by 11%. Dual decode brings one-stream T_L down to 428 cycles, well inside
+the period, so stage S sets the pace. A one-stream record carries about 462 sequences, and at one
+sequence every two cycles that alone is about 924 of its 936 cycles. If every engine were fed only
+the one-stream binary records, the four would give about 17.5 bytes a cycle (4,096 bytes every 936
+cycles each), 12.5% short of 20. We list this as a weakness of the design. The target stays as it
+is. It holds on the workload because each engine alternates a binary and a text dictionary, and
+the short T_S of the four-stream records makes up the difference.
+
+The testbench's workload run reports the sustained figure as ``decoded_bytes_per_cycle`` and the
+longest fill pass as ``table_fill_cycles``.
 
 Fixed latencies
 ---------------
 
-Both bounds hold without contention. They are measured by the engine and reported in
-``PERF_MRD_MAX`` and ``PERF_FILL_MAX``.
+Both bounds hold without contention. The dispatch rule leaves none between engines, because a
+bank only ever serves the one engine that holds its dictionary. They are measured by the engine and
+reported in ``PERF_MRD_MAX`` and ``PERF_FILL_MAX``.
 
 Match read, at most 8 cycles round trip. Cycle 0 is the request in the engine's output register.
 
@@ -507,9 +618,7 @@ That is 6 cycles, with 2 left for wire stages.
 Shadow fill, at most 264 cycles for each pass (256 row reads plus at most 8 cycles of pipeline),
 from ``fill_req`` in the engine's output register to the last row in its input register. The first
 row follows the same six stages as a match read and the other 255 follow back to back, which gives
-261 cycles. Four engines on four banks fill at once
-without conflict. A second engine on the same bank waits, which is contention and outside the
-bound.
+261 cycles. Four engines on four banks fill at once without conflict.
 
 Clocks
 ------
@@ -535,7 +644,8 @@ Clocks
      - the register port, at the west end of the south band
 
 The clocks are asynchronous to each other. Timing is signed off at SS, 0.63 V, 100 C with 5% OCV
-derates on cells and nets, and at the fast corner.
+derates on cells and nets, and at the kit's fast corner (FF, 0.77 V, 0 C) with the same
+derates.
 
 ``clk`` enters on the south edge. The top's tree serves the top registers, the sixteen banks and
 the four partition clock pins, and is balanced against each partition's insertion delay, taken from
@@ -591,6 +701,12 @@ No port accepts a transfer while the logic behind it is in reset. In a ``clk`` r
   and no write burst is completed with a new record's data. Memory in the output regions of
   dropped records is not specified. The masters raise a valid only after ``rst_n`` is high at the
   pin, because their reset is released two or more cycles later.
+- The fabric must take ``rst_n`` through a synchronizer of at least three ``clk`` stages, as the
+  interface specification states. The decoder's own synchronizer output falls at the second or
+  third edge after the pin, and the valids clear one edge later, so a valid can be high for three
+  or four cycles while the pin is low. A fabric with a shorter chain would be in reset while a
+  valid is still high. The valids are not gated with the raw pin, because the raw reset must reach
+  only synchronizer chains.
 - The ``reg_clk`` side keeps working. A register request that has not been acknowledged waits and is
   performed after the reset ends. A request that the ``clk`` side performed just before the reset
   can still be acknowledged to the host, and its effect is cleared by the reset like any other
@@ -839,6 +955,12 @@ The keep-out falls on the west bank column (x 256 to 289.25 um), which is theref
 one: three banks from y 64 to 316 um below it, and one from 408 to 492 um above it. The keep-out
 also reaches 4.75 um into the western crossbar channel, which routes around it.
 
+To the west the keep-out overlaps the west edge-register strip (x 242.5 to 256 um) by 2 um over
+its height. ``u_engine1``'s clock pin, at mid-height of the partition (y 402 um), falls in that
+band. The flow blocks the strip from x 254 um over y 363.6 to 403.6 um, and places
+``u_engine1``'s edge registers and clock route there in the remaining 11.5 um. The floorplan check
+covers the keep-out, strip included.
+
 Pins and layers
 ~~~~~~~~~~~~~~~
 
@@ -902,7 +1024,9 @@ more, and completes with WINDOW (7). The frozen design is prepared for it:
   order with no further writes. The ECO joins the new comparison to that flag and selects code 7.
   Its sequence writes nothing, as for a flagged corrupt sequence, and precedence stays as listed
   under Precedence, with the window check after the corrupt checks of the same sequence.
-- Address 0x05C, the count for status 7, reads 0 in the frozen design and is kept for the ECO.
+- The completion counts are one array of eight counters indexed by the status code, so the count
+  for status 7 (0x05C) already exists in the frozen top and reads 0 there. The ECO therefore
+  touches only the engines, and the top has no spare cells.
 - Each partition carries spare cells, marked dont_touch, next to the resolver and the executor, with
   free placement area around them.
 - The ECO keeps the outline, the ports and the macro placement, and moves at most 2% of each
@@ -912,7 +1036,18 @@ Sizes
 -----
 
 The plan is 35,000 cells at the top and 62,000 in each engine, about 283,000 in all, with 104
-macros. After the first synthesis ``ENGINE_WIDTH`` is set to come nearest 283,000 cells, but not
-below 8, since a narrower engine loses Huffman decoders and their macros. A width above 8 raises the
-throughput target with it, so the budget is run again at the chosen width before it is fixed. No
-synthesis, layout or budget run has been made for the figures in this document yet.
+macros. ``ENGINE_WIDTH`` stays 8 whatever the first synthesis gives. A narrower engine loses
+Huffman decoders and their macros, and a wider one raises the throughput target faster than the
+engine can follow. At width 10 the record period must be 655 cycles and at 12 it must be 546,
+while stage L on a one-stream record near 1,023 literals stays at about 720 cycles and stage S on
+the workload's one-stream records at about 936. The model's budget at those widths gives 23.30
+bytes a cycle against 25 and 23.45 against 30 (``python3 model/budget.py --width 10`` and
+``--width 12`` on the vector set ``workload``). No synthesis or layout run has been made for the
+figures in this document yet.
+
+Threshold voltages
+------------------
+
+At most 25% of the cells may be SLVT. Flops and clock buffers use RVT, the rest of the logic starts
+on LVT, and SLVT is used only where timing repair needs it. A script of the project counts the
+cells of each threshold voltage in every level's netlist and fails above 25%.
