@@ -1,0 +1,1199 @@
+// Self-checking top-level testbench of zdec_top.
+module zdec_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam int      TAGS          = 4096;
+  localparam int      OPS_MAX       = 16384;
+  localparam int      GRACE         = 4;         // clk edges from rst_n low to ports quiet
+  localparam int      RST_MIN       = 16;        // clk cycles
+  localparam int      REG_RST_MIN   = 8;         // reg_clk cycles
+  localparam int      STALL_LIMIT   = 40000;     // clk cycles without any handshake
+  localparam int      MAX_REPORTS   = 30;
+  localparam int      CPL_HOLD      = 2000;
+  localparam logic [31:0] ID_VALUE  = 32'h5A44_0100;
+
+  // Register map
+  localparam logic [15:0] REG_ID            = 16'h000;
+  localparam logic [15:0] REG_CONFIG        = 16'h004;
+  localparam logic [15:0] REG_STATUS        = 16'h008;
+  localparam logic [15:0] REG_LOAD_ADDR_LO  = 16'h010;
+  localparam logic [15:0] REG_LOAD_ADDR_HI  = 16'h014;
+  localparam logic [15:0] REG_LOAD_CONTENT  = 16'h018;
+  localparam logic [15:0] REG_LOAD_CMD      = 16'h028;
+  localparam logic [15:0] REG_COUNT         = 16'h040;
+  localparam logic [15:0] REG_COUNT_LOADERR = 16'h060;
+  localparam logic [15:0] REG_PERF_BYTES    = 16'h080;
+  localparam logic [15:0] REG_PERF_MRD_MAX  = 16'h084;
+  localparam logic [15:0] REG_PERF_FILL_MAX = 16'h088;
+  localparam logic [15:0] REG_PERF_CLEAR    = 16'h08C;
+  localparam logic [15:0] REG_UNMAPPED      = 16'h0F0;
+
+  localparam logic [3:0] ST_CORRUPT      = 4'd2;
+  localparam logic [3:0] ST_DICT_INVALID = 4'd4;
+
+  // CLOCKS AND RESETS
+  logic clk = 0;
+  logic reg_clk = 0;
+  logic rst_n = 0;
+  logic reg_rst_n = 0;
+  real  period_ns = 0.833;
+  real  reg_period_ns = 3.333;
+
+  // DUT PORTS
+  logic         desc_valid;
+  logic         desc_ready;
+  logic [127:0] desc_data;
+  logic         cpl_valid;
+  logic         cpl_ready;
+  logic [31:0]  cpl_data;
+
+  logic         axi_rd_arvalid;
+  logic         axi_rd_arready;
+  logic [39:0]  axi_rd_araddr;
+  logic [3:0]   axi_rd_arid;
+  logic [7:0]   axi_rd_arlen;
+  logic [2:0]   axi_rd_arsize;
+  logic [1:0]   axi_rd_arburst;
+  logic         axi_rd_rvalid;
+  logic         axi_rd_rready;
+  logic [255:0] axi_rd_rdata;
+  logic [3:0]   axi_rd_rid;
+  logic [1:0]   axi_rd_rresp;
+  logic         axi_rd_rlast;
+
+  logic         axi_wr_awvalid;
+  logic         axi_wr_awready;
+  logic [39:0]  axi_wr_awaddr;
+  logic [3:0]   axi_wr_awid;
+  logic [7:0]   axi_wr_awlen;
+  logic [2:0]   axi_wr_awsize;
+  logic [1:0]   axi_wr_awburst;
+  logic         axi_wr_wvalid;
+  logic         axi_wr_wready;
+  logic [255:0] axi_wr_wdata;
+  logic [31:0]  axi_wr_wstrb;
+  logic         axi_wr_wlast;
+  logic         axi_wr_bvalid;
+  logic         axi_wr_bready;
+  logic [3:0]   axi_wr_bid;
+  logic [1:0]   axi_wr_bresp;
+
+  logic         reg_req;
+  logic         reg_we;
+  logic [15:0]  reg_addr;
+  logic [31:0]  reg_wdata;
+  logic         reg_ack;
+  logic [31:0]  reg_rdata;
+
+  logic         scan_en = 0;
+  logic [17:0]  scan_in = '0;
+  logic [17:0]  scan_out;
+
+  zdec_top dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .desc_valid     (desc_valid),
+    .desc_ready     (desc_ready),
+    .desc_data      (desc_data),
+    .cpl_valid      (cpl_valid),
+    .cpl_ready      (cpl_ready),
+    .cpl_data       (cpl_data),
+    .axi_rd_arvalid (axi_rd_arvalid),
+    .axi_rd_arready (axi_rd_arready),
+    .axi_rd_araddr  (axi_rd_araddr),
+    .axi_rd_arid    (axi_rd_arid),
+    .axi_rd_arlen   (axi_rd_arlen),
+    .axi_rd_arsize  (axi_rd_arsize),
+    .axi_rd_arburst (axi_rd_arburst),
+    .axi_rd_rvalid  (axi_rd_rvalid),
+    .axi_rd_rready  (axi_rd_rready),
+    .axi_rd_rdata   (axi_rd_rdata),
+    .axi_rd_rid     (axi_rd_rid),
+    .axi_rd_rresp   (axi_rd_rresp),
+    .axi_rd_rlast   (axi_rd_rlast),
+    .axi_wr_awvalid (axi_wr_awvalid),
+    .axi_wr_awready (axi_wr_awready),
+    .axi_wr_awaddr  (axi_wr_awaddr),
+    .axi_wr_awid    (axi_wr_awid),
+    .axi_wr_awlen   (axi_wr_awlen),
+    .axi_wr_awsize  (axi_wr_awsize),
+    .axi_wr_awburst (axi_wr_awburst),
+    .axi_wr_wvalid  (axi_wr_wvalid),
+    .axi_wr_wready  (axi_wr_wready),
+    .axi_wr_wdata   (axi_wr_wdata),
+    .axi_wr_wstrb   (axi_wr_wstrb),
+    .axi_wr_wlast   (axi_wr_wlast),
+    .axi_wr_bvalid  (axi_wr_bvalid),
+    .axi_wr_bready  (axi_wr_bready),
+    .axi_wr_bid     (axi_wr_bid),
+    .axi_wr_bresp   (axi_wr_bresp),
+    .reg_clk        (reg_clk),
+    .reg_rst_n      (reg_rst_n),
+    .reg_req        (reg_req),
+    .reg_we         (reg_we),
+    .reg_addr       (reg_addr),
+    .reg_wdata      (reg_wdata),
+    .reg_ack        (reg_ack),
+    .reg_rdata      (reg_rdata),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  zdec_tb_axi_mem u_mem (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .arvalid (axi_rd_arvalid),
+    .arready (axi_rd_arready),
+    .araddr  (axi_rd_araddr),
+    .arid    (axi_rd_arid),
+    .arlen   (axi_rd_arlen),
+    .arsize  (axi_rd_arsize),
+    .arburst (axi_rd_arburst),
+    .rvalid  (axi_rd_rvalid),
+    .rready  (axi_rd_rready),
+    .rdata   (axi_rd_rdata),
+    .rid     (axi_rd_rid),
+    .rresp   (axi_rd_rresp),
+    .rlast   (axi_rd_rlast),
+    .awvalid (axi_wr_awvalid),
+    .awready (axi_wr_awready),
+    .awaddr  (axi_wr_awaddr),
+    .awid    (axi_wr_awid),
+    .awlen   (axi_wr_awlen),
+    .awsize  (axi_wr_awsize),
+    .awburst (axi_wr_awburst),
+    .wvalid  (axi_wr_wvalid),
+    .wready  (axi_wr_wready),
+    .wdata   (axi_wr_wdata),
+    .wstrb   (axi_wr_wstrb),
+    .wlast   (axi_wr_wlast),
+    .bvalid  (axi_wr_bvalid),
+    .bready  (axi_wr_bready),
+    .bid     (axi_wr_bid),
+    .bresp   (axi_wr_bresp)
+  );
+
+  zdec_tb_reg_host u_reg (
+    .reg_clk   (reg_clk),
+    .reg_rst_n (reg_rst_n),
+    .reg_req   (reg_req),
+    .reg_we    (reg_we),
+    .reg_addr  (reg_addr),
+    .reg_wdata (reg_wdata),
+    .reg_ack   (reg_ack),
+    .reg_rdata (reg_rdata)
+  );
+
+  // RUN SETTINGS
+  string       test_name = "directed";
+  string       set_name = "";
+  string       vector_dir = "tests/cases/vectors";
+  int unsigned seed = 1;
+  int unsigned rng = 1;
+  int          desc_gap_pct = 0;
+  int          cpl_ready_pct = 100;
+  longint      cycle_limit = 400000;
+
+  // VECTORS
+  logic [159:0] ops [OPS_MAX];
+  logic [31:0]  cpl_expected [TAGS];     // bits above 17 set: tag not in the set
+  int           ops_count = 0;
+
+  // WORK TRACKING (since the last clk reset)
+  logic [127:0] desc_queue [$];
+  bit           desc_flush = 0;
+  bit           tag_submitted [TAGS];
+  bit           tag_accepted  [TAGS];
+  bit           tag_completed [TAGS];
+  int           tag_order     [TAGS];
+  logic [127:0] tag_desc      [TAGS];
+  int           submitted = 0;
+  int           accepted = 0;
+  int           completed = 0;
+  int           last_order [4];
+  int           engine_records [4];
+
+  // Register-visible tallies (since the last PERF_CLEAR)
+  int           status_count [16];
+  longint       bytes_done = 0;
+  int           load_errors = 0;
+  logic [7:0]   dict_valid = '0;
+  logic [31:0]  staged_addr_lo = '0;
+  logic [7:0]   staged_addr_hi = '0;
+  bit           tallies_known = 1;
+  bit           loads_pending = 0;
+
+  // Timing of the measured part
+  longint       cycle = 0;
+  longint       first_desc_cycle = -1;
+  longint       last_cpl_cycle = 0;
+  longint       cpl_hold_until = 0;
+  bit           cpl_hold_armed = 0;
+  longint       last_progress = 0;
+  longint       progress_marker = 0;
+  bit           stall_check = 1;
+
+  // Ops runner control
+  bit           ops_running = 0;
+  bit           ops_abort = 0;
+  bit           host_ops = 0;
+  bit           host_test = 0;
+
+  // Reset tracking
+  int           rst_low = 0;
+  int           rst_high = 0;
+  bit           rst_seen = 0;
+
+  int           errors = 0;
+  int           reports = 0;
+  bit           ended = 0;
+
+  logic         prev_cpl_valid = 0;
+  logic         prev_cpl_ready = 0;
+  logic [31:0]  prev_cpl_data = '0;
+  logic         prev_rst_n = 0;
+
+  // RANDOM AND BOOKKEEPING
+  function automatic int unsigned next_random();
+    rng ^= rng << 13;
+    rng ^= rng >> 17;
+    rng ^= rng << 5;
+    return rng;
+  endfunction
+
+  function automatic bit chance(int percent);
+    return (next_random() % 100) < percent;
+  endfunction
+
+  function automatic int pick(int low, int high);
+    if (high <= low) begin
+      return low;
+    end
+    return low + int'(next_random() % (high - low + 1));
+  endfunction
+
+  function automatic void fail(string message);
+    errors++;
+    if (reports < MAX_REPORTS) begin
+      $display("FAIL: %0t %s", $realtime, message);
+    end
+    reports++;
+  endfunction
+
+  function automatic bit dispatcher_completes(logic [127:0] desc, logic [3:0] status);
+    logic [13:0] length = desc[53:40];
+    return length < 14'd3 || length > 14'd8195 || desc[61:57] != 5'd0 || status == ST_DICT_INVALID;
+  endfunction
+
+  function automatic void forget_work();
+    desc_queue.delete();
+    desc_flush = 1;
+    foreach (tag_submitted[t]) begin
+      tag_submitted[t] = 0;
+      tag_accepted[t] = 0;
+      tag_completed[t] = 0;
+    end
+    submitted = 0;
+    accepted = 0;
+    completed = 0;
+    loads_pending = 0;
+    foreach (last_order[e]) begin
+      last_order[e] = -1;
+    end
+  endfunction
+
+  function automatic void clear_tallies();
+    foreach (status_count[s]) begin
+      status_count[s] = 0;
+    end
+    bytes_done = 0;
+    load_errors = 0;
+  endfunction
+
+  function automatic void submit(logic [127:0] desc);
+    logic [11:0] tag = desc[122:111];
+    if (tag_submitted[tag]) begin
+      fail($sformatf("vector error: tag %03h submitted twice", tag));
+    end
+    tag_submitted[tag] = 1;
+    tag_order[tag] = submitted;
+    tag_desc[tag] = desc;
+    submitted++;
+    desc_queue.push_back(desc);
+  endfunction
+
+  // A length-0 descriptor under a tag that the set leaves free, which the dispatcher must complete as CORRUPT.
+  function automatic logic [11:0] spare_tag();
+    for (int t = TAGS - 1; t >= 0; t--) begin
+      if (cpl_expected[t][31:18] != 0 && !tag_submitted[t]) begin
+        return 12'(t);
+      end
+    end
+    fail("no free tag for the reset probe");
+    return 12'hFFF;
+  endfunction
+
+  function automatic void submit_probe();
+    logic [127:0] desc = '0;
+    logic [11:0]  tag = spare_tag();
+    desc[122:111] = tag;
+    cpl_expected[tag] = {14'd0, ST_CORRUPT, 14'd0};
+    submit(desc);
+  endfunction
+
+  function automatic void check_completion(logic [31:0] data);
+    logic [11:0] tag = data[11:0];
+    logic [3:0]  status = data[15:12];
+    logic [1:0]  engine = data[17:16];
+    logic [13:0] count = data[31:18];
+    if ($isunknown(data)) begin
+      fail($sformatf("completion with unknown bits %h", data));
+      return;
+    end
+    if (!tag_accepted[tag]) begin
+      fail($sformatf("completion for tag %03h, which is not outstanding (status %0d count %0d)", tag, status, count));
+      return;
+    end
+    if (tag_completed[tag]) begin
+      fail($sformatf("second completion for tag %03h", tag));
+      return;
+    end
+    tag_completed[tag] = 1;
+    completed++;
+    last_cpl_cycle = cycle;
+    status_count[status]++;
+    bytes_done += longint'(count);
+
+    if (cpl_expected[tag][31:18] != 0) begin
+      fail($sformatf("vector error: tag %03h has no expected completion", tag));
+    end else if ({status, count} != cpl_expected[tag][17:0]) begin
+      fail($sformatf("tag %03h completed with status %0d count %0d, expected status %0d count %0d", tag, status,
+                     count, cpl_expected[tag][17:14], cpl_expected[tag][13:0]));
+    end
+
+    if (dispatcher_completes(tag_desc[tag], cpl_expected[tag][17:14])) begin
+      if (engine != 2'd0) begin
+        fail($sformatf("tag %03h completed without an engine reports engine %0d", tag, engine));
+      end
+    end else begin
+      engine_records[engine]++;
+      if (tag_order[tag] < last_order[engine]) begin
+        fail($sformatf("engine %0d completed tag %03h after a record submitted later", engine, tag));
+      end
+      last_order[engine] = tag_order[tag];
+    end
+  endfunction
+
+  // CLOCK AND RESET DRIVERS
+  task automatic clk_reset(int cycles);
+    @(posedge clk);
+    #(period_ns * real'(pick(10, 90)) / 100.0);
+    rst_n = 0;
+    repeat (cycles) @(posedge clk);
+    #(period_ns * real'(pick(10, 90)) / 100.0);
+    rst_n = 1;
+  endtask
+
+  task automatic reg_reset(int cycles);
+    @(posedge reg_clk);
+    #(reg_period_ns * real'(pick(10, 90)) / 100.0);
+    reg_rst_n = 0;
+    repeat (cycles) @(posedge reg_clk);
+    #(reg_period_ns * real'(pick(10, 90)) / 100.0);
+    reg_rst_n = 1;
+  endtask
+
+  // Both pins fall in the same instant; each rises after its own length.
+  task automatic both_reset(int cycles, int reg_cycles);
+    @(posedge clk);
+    #(period_ns * real'(pick(10, 90)) / 100.0);
+    rst_n = 0;
+    reg_rst_n = 0;
+    fork
+      begin
+        repeat (cycles) @(posedge clk);
+        #(period_ns * real'(pick(10, 90)) / 100.0);
+        rst_n = 1;
+      end
+      begin
+        repeat (reg_cycles) @(posedge reg_clk);
+        #(reg_period_ns * real'(pick(10, 90)) / 100.0);
+        reg_rst_n = 1;
+      end
+    join
+  endtask
+
+  // REGISTER ACCESS
+  task automatic take_host_ops();
+    while (host_test || host_ops) begin
+      if (ops_abort) begin
+        return;
+      end
+      @(posedge reg_clk);
+    end
+    host_ops = 1;
+  endtask
+
+  task automatic take_host_test();
+    while (host_test || host_ops) begin
+      @(posedge reg_clk);
+    end
+    host_test = 1;
+  endtask
+
+  task automatic reg_write(logic [15:0] address, logic [31:0] data);
+    logic [31:0] ignored;
+    bit done;
+    u_reg.access(1, address, data, ignored, done);
+    if (!done) begin
+      fail($sformatf("register write %04h = %08h was not acknowledged", address, data));
+    end
+  endtask
+
+  task automatic reg_read(logic [15:0] address, output logic [31:0] data);
+    bit done;
+    u_reg.access(0, address, '0, data, done);
+    if (!done) begin
+      fail($sformatf("register read %04h was not acknowledged", address));
+    end
+  endtask
+
+  task automatic reg_expect(logic [15:0] address, logic [31:0] expected, string what);
+    logic [31:0] data;
+    reg_read(address, data);
+    if (data !== expected) begin
+      fail($sformatf("%s: register %04h reads %08h, expected %08h", what, address, data, expected));
+    end
+  endtask
+
+  // Keeps the tallies that the final register checks compare with.
+  function automatic void note_register_write(logic [15:0] address, logic [31:0] data);
+    case (address)
+      REG_LOAD_ADDR_LO: staged_addr_lo = data;
+      REG_LOAD_ADDR_HI: staged_addr_hi = data[7:0];
+      REG_LOAD_CMD: begin
+        automatic logic [39:0] image = {staged_addr_hi, staged_addr_lo};
+        automatic bit          bad = 0;
+        for (int w = 0; w < 512; w++) begin
+          bad |= u_mem.rd_error[16'(image[20:5] + 16'(w))];
+        end
+        dict_valid[data[2:0]] = !bad;
+        load_errors += int'(bad);
+        loads_pending = 1;
+      end
+      REG_PERF_CLEAR: clear_tallies();
+      default: ;
+    endcase
+  endfunction
+
+  // OPERATION LIST
+  function automatic bit is_register_op(logic [7:0] op);
+    return op == 8'h02 || op == 8'h05 || op == 8'h06;
+  endfunction
+
+  task automatic wait_descriptors_sent();
+    while ((desc_queue.size() > 0 || desc_valid) && !ops_abort) begin
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic wait_all_done();
+    while ((completed < submitted || desc_queue.size() > 0) && !ops_abort) begin
+      @(posedge clk);
+    end
+  endtask
+
+  // A load command finishes out of sight of the descriptors, so STATUS is polled until no load is queued or running.
+  task automatic wait_loads(output logic [31:0] status);
+    int polls = 0;
+    status = '0;
+    do begin
+      reg_read(REG_STATUS, status);
+      polls++;
+    end while (status[20:8] != 13'd0 && polls < 2000 && !ops_abort);
+    if (status[20:8] != 13'd0 && !ops_abort) begin
+      fail($sformatf("STATUS %08h: loads or engines still busy", status));
+    end
+    loads_pending = 0;
+  endtask
+
+  task automatic run_ops();
+    ops_running = 1;
+    for (int i = 0; i < ops_count && !ops_abort; i++) begin
+      automatic logic [7:0]  op = ops[i][159:152];
+      automatic logic [15:0] address = ops[i][47:32];
+      automatic logic [31:0] data = ops[i][31:0];
+      logic [31:0] read_data;
+
+      if (is_register_op(op)) begin
+        wait_descriptors_sent();
+        if (!host_ops) begin
+          take_host_ops();
+        end
+        if (ops_abort) begin
+          break;
+        end
+      end
+
+      case (op)
+        8'h01: submit(ops[i][127:0]);
+        8'h02: begin
+          reg_write(address, data);
+          note_register_write(address, data);
+        end
+        8'h03: begin
+          wait_all_done();
+          if (loads_pending && !ops_abort) begin
+            take_host_ops();
+            if (!ops_abort) begin
+              wait_loads(read_data);
+            end
+            host_ops = 0;
+          end
+        end
+        8'h04: begin
+          stall_check = 0;
+          repeat (data) @(posedge clk);
+          stall_check = 1;
+        end
+        8'h05: begin
+          reg_read(address, read_data);
+          if (read_data !== data) begin
+            fail($sformatf("op %0d: register %04h reads %08h, expected %08h", i, address, read_data, data));
+          end
+        end
+        8'h06: begin
+          reg_read(address, read_data);
+          $display("INFO: op %0d: register %04h reads %08h", i, address, read_data);
+        end
+        8'hFF: i = ops_count;
+        default: fail($sformatf("vector error: unknown op %02h at line %0d", op, i));
+      endcase
+
+      if (host_ops && (i + 1 >= ops_count || !is_register_op(ops[i+1][159:152]))) begin
+        host_ops = 0;
+      end
+    end
+    host_ops = 0;
+    ops_running = 0;
+  endtask
+
+  // DESCRIPTOR DRIVER
+  always @(posedge clk) begin
+    if (desc_valid && desc_ready === 1'b1) begin
+      automatic logic [11:0] tag = desc_data[122:111];
+      if (!desc_flush) begin
+        tag_accepted[tag] = 1;
+        accepted++;
+        void'(desc_queue.pop_front());
+      end
+    end
+    if (desc_flush) begin
+      desc_flush = 0;
+      desc_valid <= 0;
+    end else if (!desc_valid || desc_ready === 1'b1) begin
+      desc_valid <= 0;
+      if (desc_queue.size() > 0 && (desc_valid || !chance(desc_gap_pct))) begin
+        desc_valid <= 1;
+        desc_data <= desc_queue[0];
+        if (first_desc_cycle < 0) begin
+          first_desc_cycle = cycle;
+        end
+        if (cpl_hold_armed) begin
+          cpl_hold_armed = 0;
+          cpl_hold_until = cycle + CPL_HOLD;
+        end
+      end
+    end
+  end
+
+  // COMPLETION MONITOR
+  always @(posedge clk) begin
+    if (cpl_valid === 1'b1 && cpl_ready) begin
+      check_completion(cpl_data);
+    end
+    cpl_ready <= cycle >= cpl_hold_until && (rst_high < GRACE || chance(cpl_ready_pct));
+  end
+
+  // PORT CHECKS
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (!rst_n) begin
+      rst_low <= rst_low + 1;
+      rst_high <= 0;
+      rst_seen <= 1;
+    end else begin
+      rst_low <= 0;
+      rst_high <= rst_high + 1;
+    end
+
+    if (!rst_n && rst_low + 1 >= GRACE) begin
+      if (desc_ready !== 1'b0 || cpl_valid !== 1'b0) begin
+        fail($sformatf("port active in reset: desc_ready %b cpl_valid %b", desc_ready, cpl_valid));
+      end
+    end
+    if (rst_n && rst_seen && rst_low == 0) begin
+      if ($isunknown({desc_ready, cpl_valid})) begin
+        fail("desc_ready or cpl_valid unknown after reset");
+      end
+    end
+    if (rst_n && prev_rst_n && prev_cpl_valid && !prev_cpl_ready) begin
+      if (cpl_valid !== 1'b1 || cpl_data !== prev_cpl_data) begin
+        fail("completion dropped or changed before cpl_ready");
+      end
+    end
+    prev_rst_n <= rst_n;
+    prev_cpl_valid <= cpl_valid === 1'b1;
+    prev_cpl_ready <= cpl_ready;
+    prev_cpl_data <= cpl_data;
+  end
+
+  // WATCHDOGS
+  always @(posedge clk) begin
+    automatic longint marker = u_mem.activity + u_reg.acks + longint'(accepted) + longint'(completed);
+    if (marker != progress_marker || !stall_check || !rst_n || !reg_rst_n) begin
+      progress_marker <= marker;
+      last_progress <= cycle;
+    end else if (cycle - last_progress > STALL_LIMIT && !ended) begin
+      fail($sformatf("no handshake for %0d cycles: %0d submitted, %0d accepted, %0d completed, %0d queued",
+                     STALL_LIMIT, submitted, accepted, completed, desc_queue.size()));
+      for (int t = 0; t < TAGS; t++) begin
+        if (tag_accepted[t] && !tag_completed[t]) begin
+          $display("INFO: tag %03h outstanding", t);
+        end
+      end
+      end_run();
+    end
+    if (cycle > cycle_limit && !ended) begin
+      fail($sformatf("run exceeded %0d cycles", cycle_limit));
+      end_run();
+    end
+  end
+
+  // RUN END
+  function automatic void end_run();
+    int total = errors + u_mem.errors + u_reg.errors;
+    ended = 1;
+    $display("INFO: test %s set %s seed %0d: %0d cycles, %0d records completed, %0d failures", test_name, set_name,
+             seed, cycle, completed, total);
+    $display("FIGURE cycles %0d", cycle);
+    if (total == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endfunction
+
+  // Waits out the work, then checks memory, idle ports and the status and counter registers.
+  task automatic finish_work();
+    logic [31:0] data;
+    int waited = 0;
+    wait_all_done();
+    while (!u_mem.idle() && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!u_mem.idle()) begin
+      fail("AXI transactions still outstanding after the last completion");
+    end
+    repeat (50) @(posedge clk);
+    if (u_mem.compare() != 0) begin
+      fail("output memory differs from the expected memory");
+    end
+
+    take_host_test();
+    wait_loads(data);
+    if (data[19:16] !== 4'd0) begin
+      fail($sformatf("STATUS %08h: engines busy after all work", data));
+    end
+    if (data[7:0] !== dict_valid) begin
+      fail($sformatf("STATUS dictionary valid %02h, expected %02h", data[7:0], dict_valid));
+    end
+    if (tallies_known) begin
+      for (int s = 0; s < 7; s++) begin
+        reg_expect(REG_COUNT + 16'(4 * s), status_count[s], $sformatf("completions of status %0d", s));
+      end
+      reg_expect(REG_COUNT_LOADERR, load_errors, "loads ended by a bus error");
+      reg_expect(REG_PERF_BYTES, bytes_done[31:0], "decoded bytes");
+    end
+    host_test = 0;
+  endtask
+
+  task automatic check_identity();
+    logic [31:0] data;
+    take_host_test();
+    reg_expect(REG_ID, ID_VALUE, "ID");
+    reg_read(REG_CONFIG, data);
+    if (data[15:8] !== 8'h84 || data[7:0] < 8'd2 || data[7:0] > 8'd12) begin
+      fail($sformatf("CONFIG reads %08h", data));
+    end
+    reg_expect(REG_UNMAPPED, 32'h0, "unmapped address");
+    host_test = 0;
+  endtask
+
+  task automatic start_ops();
+    ops_abort = 0;
+    fork
+      run_ops();
+    join_none
+    #0;
+  endtask
+
+  task automatic stop_ops();
+    ops_abort = 1;
+    while (ops_running) begin
+      @(posedge clk);
+    end
+    ops_abort = 0;
+  endtask
+
+  // Waits until records are in flight and the operation list is between register groups.
+  task automatic wait_traffic(int records, int done_first);
+    int waited = 0;
+    while (!(accepted >= records && completed >= done_first && completed < accepted && !host_ops) &&
+           waited < 200000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= 200000) begin
+      fail("the set never had records in flight for the reset");
+    end
+  endtask
+
+  task automatic wait_probe();
+    int waited = 0;
+    while (completed < submitted && waited < 20000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (completed < submitted) begin
+      fail("the descriptor presented through reset never completed");
+    end
+  endtask
+
+  // Restarts the set from the top after a clk reset, counters cleared first.
+  task automatic replay();
+    take_host_test();
+    reg_write(REG_PERF_CLEAR, 32'h1);
+    host_test = 0;
+    clear_tallies();
+    forget_work();
+    dict_valid = '0;
+    tallies_known = 1;
+    start_ops();
+  endtask
+
+  // TESTS
+  task automatic test_plain();
+    start_ops();
+    while (ops_running) begin
+      @(posedge clk);
+    end
+    finish_work();
+  endtask
+
+  task automatic test_workload();
+    logic [31:0] config_value;
+    logic [31:0] mrd_max;
+    logic [31:0] fill_max;
+    real         rate;
+    test_plain();
+    take_host_test();
+    reg_read(REG_CONFIG, config_value);
+    reg_read(REG_PERF_MRD_MAX, mrd_max);
+    reg_read(REG_PERF_FILL_MAX, fill_max);
+    host_test = 0;
+    rate = real'(bytes_done) / real'(last_cpl_cycle - first_desc_cycle + 1);
+    $display("INFO: %0d bytes from cycle %0d to %0d; records per engine %0d %0d %0d %0d", bytes_done,
+             first_desc_cycle, last_cpl_cycle, engine_records[0], engine_records[1], engine_records[2],
+             engine_records[3]);
+    $display("FIGURE decoded_bytes_per_cycle %0.3f", rate);
+    $display("FIGURE engine_width_bytes %0d", config_value[7:0]);
+    $display("FIGURE match_read_cycles %0d", mrd_max);
+    $display("FIGURE table_fill_cycles %0d", fill_max);
+  endtask
+
+  task automatic test_short();
+    cpl_hold_armed = 1;
+    start_ops();
+    wait (cpl_hold_until != 0);
+    while (cycle < cpl_hold_until) begin
+      @(posedge clk);
+    end
+    $display("INFO: %0d descriptors accepted, %0d completed while cpl_ready was held low", accepted, completed);
+    while (ops_running) begin
+      @(posedge clk);
+    end
+    finish_work();
+  endtask
+
+  // rst_n alone with both AXI ports part way through a burst.
+  task automatic test_reset_clk();
+    int          waited = 0;
+    bit          done;
+    logic [31:0] ignored;
+
+    start_ops();
+    wait_traffic(2, 0);
+    take_host_test();
+    while (!(u_mem.read_mid_burst() && u_mem.write_mid_burst()) && waited < 100000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= 100000) begin
+      fail("no cycle with a read and a write burst both part way through");
+    end
+    $display("INFO: rst_n asserted at cycle %0d with %0d records outstanding", cycle, accepted - completed);
+
+    fork
+      clk_reset(40);
+      begin
+        repeat (GRACE + 1) @(posedge clk);
+        ops_abort = 1;
+        forget_work();
+        dict_valid = '0;
+        tallies_known = 0;
+        submit_probe();
+
+        // A write issued during the reset must be performed after it ends.
+        u_reg.access(1, REG_LOAD_CONTENT, 32'h0000_0ABC, ignored, done);
+        if (!done) begin
+          fail("register write across the clk reset was not acknowledged");
+        end
+        if (rst_n !== 1'b1) begin
+          fail("register write acknowledged while rst_n was low");
+        end
+      end
+    join
+    reg_expect(REG_LOAD_CONTENT, 32'h0000_0ABC, "write performed across the clk reset");
+    reg_expect(REG_ID, ID_VALUE, "ID after the clk reset");
+    host_test = 0;
+
+    wait_probe();
+    stop_ops();
+    replay();
+    while (ops_running) begin
+      @(posedge clk);
+    end
+    finish_work();
+  endtask
+
+  // One register transfer cut by reg_rst_n at each reg_clk cycle, then an access in the first cycle after.
+  task automatic reg_reset_sweep(int length, int reg_cycles);
+    for (int offset = 0; offset <= length + 2; offset++) begin
+      fork
+        begin
+          logic [31:0] data;
+          bit          done;
+          if (offset % 2 == 0) begin
+            u_reg.access(0, REG_ID, '0, data, done);
+          end else begin
+            u_reg.access(1, REG_UNMAPPED, 32'h1234_5678 + offset, data, done);
+          end
+        end
+        begin
+          repeat (offset) @(posedge reg_clk);
+          reg_reset(reg_cycles);
+        end
+      join
+      reg_expect(REG_ID, ID_VALUE, $sformatf("first access after reg_rst_n at transfer cycle %0d", offset));
+      reg_expect(REG_UNMAPPED, 32'h0, "unmapped address after reg_rst_n");
+    end
+  endtask
+
+  // One register transfer cut by rst_n at each clk cycle. The request must be performed after the reset.
+  task automatic clk_reset_sweep(int length);
+    for (int offset = 0; offset <= length + 2; offset++) begin
+      logic [31:0] data;
+      bit          done;
+      automatic logic [31:0] value = 32'h100 + offset;
+      fork
+        begin
+          if (offset % 2 == 0) begin
+            u_reg.access(0, REG_ID, '0, data, done);
+            if (done && data !== ID_VALUE) begin
+              fail($sformatf("ID read cut by rst_n at clk cycle %0d returned %08h", offset, data));
+            end
+          end else begin
+            u_reg.access(1, REG_LOAD_CONTENT, value, data, done);
+          end
+          if (!done) begin
+            fail($sformatf("register transfer cut by rst_n at clk cycle %0d never completed", offset));
+          end
+        end
+        begin
+          @(posedge reg_clk);
+          repeat (offset) @(posedge clk);
+          clk_reset(RST_MIN);
+        end
+      join
+      if (offset % 2 == 1) begin
+        reg_expect(REG_LOAD_CONTENT, value, $sformatf("write cut by rst_n at clk cycle %0d", offset));
+      end
+      reg_expect(REG_ID, ID_VALUE, "ID after rst_n");
+    end
+  endtask
+
+  task automatic measure_transfer(output int reg_cycles, output int clk_cycles);
+    logic [31:0] data;
+    bit          done;
+    longint      start_reg = u_reg.cycle;
+    longint      start_clk = cycle;
+    u_reg.access(0, REG_ID, '0, data, done);
+    if (!done || data !== ID_VALUE) begin
+      fail($sformatf("ID read for the transfer length returned %08h", data));
+    end
+    reg_cycles = int'(u_reg.cycle - start_reg);
+    clk_cycles = int'(cycle - start_clk);
+    $display("INFO: one register transfer takes %0d reg_clk cycles (%0d clk cycles)", reg_cycles, clk_cycles);
+  endtask
+
+  // reg_rst_n alone: clk side keeps decoding through a long reset and through one in each transfer cycle.
+  task automatic test_reset_reg();
+    int     reg_cycles;
+    int     clk_cycles;
+    int     completed_before;
+    int     outstanding;
+
+    start_ops();
+    wait_traffic(3, 1);
+    take_host_test();
+
+    completed_before = completed;
+    outstanding = accepted - completed + desc_queue.size();
+    reg_reset(300);
+    $display("INFO: %0d completions during a reg_rst_n of 300 cycles with %0d records outstanding",
+             completed - completed_before, outstanding);
+    if (outstanding > 0 && completed == completed_before) begin
+      fail("no completion while reg_rst_n was low, although records were outstanding");
+    end
+    reg_expect(REG_ID, ID_VALUE, "first access after reg_rst_n");
+
+    measure_transfer(reg_cycles, clk_cycles);
+    reg_reset_sweep(reg_cycles, 12);
+    host_test = 0;
+
+    while (ops_running) begin
+      @(posedge clk);
+    end
+    finish_work();
+  endtask
+
+  // Each reset at its minimum length, alone and together.
+  task automatic test_reset_min();
+    int reg_cycles;
+    int clk_cycles;
+
+    // both together in mid-traffic
+    start_ops();
+    wait_traffic(2, 0);
+    take_host_test();
+    fork
+      both_reset(RST_MIN, REG_RST_MIN);
+      begin
+        repeat (GRACE + 1) @(posedge clk);
+        ops_abort = 1;
+        forget_work();
+        dict_valid = '0;
+        tallies_known = 0;
+        submit_probe();
+      end
+    join
+    reg_expect(REG_ID, ID_VALUE, "first access after both resets");
+    host_test = 0;
+    wait_probe();
+    stop_ops();
+
+    // rst_n alone in mid-traffic
+    replay();
+    wait_traffic(2, 0);
+    take_host_test();
+    fork
+      clk_reset(RST_MIN);
+      begin
+        repeat (GRACE + 1) @(posedge clk);
+        ops_abort = 1;
+        forget_work();
+        dict_valid = '0;
+        tallies_known = 0;
+        submit_probe();
+      end
+    join
+    reg_expect(REG_ID, ID_VALUE, "first access after rst_n");
+    wait_probe();
+    stop_ops();
+
+    // each cycle of a register transfer
+    measure_transfer(reg_cycles, clk_cycles);
+    clk_reset_sweep(clk_cycles);
+    reg_reset_sweep(reg_cycles, REG_RST_MIN);
+    host_test = 0;
+
+    // clean run of the whole set
+    replay();
+    while (ops_running) begin
+      @(posedge clk);
+    end
+    finish_work();
+  endtask
+
+  // SET UP
+  task automatic configure(string name);
+    int ready_pct = 85;
+    int gap_pct = 10;
+    int latency_min = 4;
+    int latency_max = 40;
+    bit interleave = 0;
+    set_name = name;
+    desc_gap_pct = 10;
+    cpl_ready_pct = 80;
+    case (test_name)
+      "workload": begin
+        ready_pct = 95;
+        gap_pct = 3;
+        latency_min = 8;
+        latency_max = 24;
+        desc_gap_pct = 0;
+        cpl_ready_pct = 97;
+      end
+      "short": begin
+        set_name = "short";
+      end
+      "reset_clk", "reset_reg": begin
+        set_name = "directed";
+      end
+      "reset_min": begin
+        set_name = "short";
+      end
+      "mixed": begin
+        ready_pct = pick(30, 100);
+        gap_pct = pick(0, 50);
+        latency_min = pick(1, 20);
+        latency_max = latency_min + pick(0, 120);
+        interleave = 1;
+        desc_gap_pct = pick(0, 60);
+        cpl_ready_pct = pick(20, 100);
+        reg_period_ns = 3.333 * (1.0 + real'(pick(-8, 8)) / 1000.0);
+      end
+      default: ;
+    endcase
+    if ($value$plusargs("set=%s", name)) begin
+      set_name = name;
+    end
+    u_mem.configure(seed, ready_pct, gap_pct, latency_min, latency_max, interleave);
+    $display("INFO: test %s, set %s, seed %0d: ready %0d%%, gaps %0d%%, read latency %0d to %0d, interleave %0d",
+             test_name, set_name, seed, ready_pct, gap_pct, latency_min, latency_max, interleave);
+    $display("INFO: descriptor gaps %0d%%, cpl_ready %0d%%, clk %0.4f ns, reg_clk %0.4f ns", desc_gap_pct,
+             cpl_ready_pct, period_ns, reg_period_ns);
+  endtask
+
+  task automatic load_vectors();
+    string dir = {vector_dir, "/", set_name};
+    $display("INFO: vectors from %s", dir);
+    u_mem.load(dir);
+    foreach (ops[i]) begin
+      ops[i] = {8'hFF, 152'h0};
+    end
+    $readmemh({dir, "/ops.hex"}, ops);
+    for (ops_count = 0; ops_count < OPS_MAX; ops_count++) begin
+      if (ops[ops_count][159:152] == 8'hFF) begin
+        break;
+      end
+    end
+    foreach (cpl_expected[t]) begin
+      cpl_expected[t] = 32'hFFFF_FFFF;
+    end
+    $readmemh({dir, "/cpl.hex"}, cpl_expected);
+    $display("INFO: %0d operations", ops_count);
+  endtask
+
+  // MAIN
+  initial begin
+    foreach (last_order[e]) begin
+      last_order[e] = -1;
+      engine_records[e] = 0;
+    end
+    foreach (status_count[s]) begin
+      status_count[s] = 0;
+    end
+    foreach (tag_submitted[t]) begin
+      tag_submitted[t] = 0;
+      tag_accepted[t] = 0;
+      tag_completed[t] = 0;
+      tag_order[t] = 0;
+    end
+    desc_valid = 0;
+    desc_data = '0;
+    cpl_ready = 0;
+
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("vectors=%s", vector_dir));
+    rng = seed * 32'h2545_F491 + 32'h6A09_E667;
+    if (test_name == "workload") begin
+      cycle_limit = 600000;
+    end
+    configure(test_name);
+    load_vectors();
+
+    fork
+      forever begin
+        #(period_ns / 2.0);
+        clk = ~clk;
+      end
+      begin
+        #(reg_period_ns * 0.3711);
+        forever begin
+          #(reg_period_ns / 2.0);
+          reg_clk = ~reg_clk;
+        end
+      end
+    join_none
+
+    // Power-on reset: both pins low from the start; reset_min holds them for their minimum lengths.
+    if (test_name == "reset_min") begin
+      fork
+        begin
+          repeat (RST_MIN) @(posedge clk);
+          #(period_ns * 0.37);
+          rst_n = 1;
+        end
+        begin
+          repeat (REG_RST_MIN) @(posedge reg_clk);
+          #(reg_period_ns * 0.61);
+          reg_rst_n = 1;
+        end
+      join
+    end else begin
+      fork
+        begin
+          repeat (2 * RST_MIN) @(posedge clk);
+          #(period_ns * 0.37);
+          rst_n = 1;
+        end
+        begin
+          repeat (REG_RST_MIN + 4) @(posedge reg_clk);
+          #(reg_period_ns * 0.61);
+          reg_rst_n = 1;
+        end
+      join
+    end
+
+    check_identity();
+    case (test_name)
+      "workload": test_workload();
+      "directed", "errors", "reload", "mixed": test_plain();
+      "short": test_short();
+      "reset_clk": test_reset_clk();
+      "reset_reg": test_reset_reg();
+      "reset_min": test_reset_min();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    end_run();
+  end
+
+endmodule
