@@ -20,6 +20,7 @@ module zdec_tb;
   localparam logic [15:0] REG_LOAD_ADDR_LO  = 16'h010;
   localparam logic [15:0] REG_LOAD_ADDR_HI  = 16'h014;
   localparam logic [15:0] REG_LOAD_CONTENT  = 16'h018;
+  localparam logic [15:0] REG_LOAD_REP2     = 16'h020;
   localparam logic [15:0] REG_LOAD_CMD      = 16'h028;
   localparam logic [15:0] REG_COUNT         = 16'h040;
   localparam logic [15:0] REG_COUNT_LOADERR = 16'h060;
@@ -214,6 +215,10 @@ module zdec_tb;
   int           completed = 0;
   int           last_order [4];
   int           engine_records [4];
+  longint       engine_first_cpl [4];
+  longint       engine_last_cpl [4];
+  longint       cpl_cycles [$];          // engine completions of the run, for the steady-state rate
+  int           cpl_bytes [$];
 
   // Register-visible tallies (since the last PERF_CLEAR)
   int           status_count [16];
@@ -245,6 +250,11 @@ module zdec_tb;
   int           rst_low = 0;
   int           rst_high = 0;
   bit           rst_seen = 0;
+  realtime      rst_rise_time = 0;
+  int           writes_cleared = 0;        // writes cut by rst_n, by outcome
+  int           writes_after = 0;
+  int           written_checks = 0;
+  longint       written_margin = -1;      // fewest cycles from a last write response to its completion
 
   int           errors = 0;
   int           reports = 0;
@@ -379,10 +389,41 @@ module zdec_tb;
       end
     end else begin
       engine_records[engine]++;
+      if (engine_first_cpl[engine] < 0) begin
+        engine_first_cpl[engine] = cycle;
+      end
+      engine_last_cpl[engine] = cycle;
+      cpl_cycles.push_back(cycle);
+      cpl_bytes.push_back(int'(count));
       if (tag_order[tag] < last_order[engine]) begin
         fail($sformatf("engine %0d completed tag %03h after a record submitted later", engine, tag));
       end
       last_order[engine] = tag_order[tag];
+    end
+  endfunction
+
+  // A completion must not be presented before every byte that it counts is in memory with its burst answered.
+  function automatic void check_written(logic [31:0] data);
+    logic [11:0] tag = data[11:0];
+    int          count = int'(data[31:18]);
+    int          unanswered;
+    int          differing;
+    longint      last_answer;
+    if ($isunknown(data) || !tag_accepted[tag] || tag_completed[tag] || count == 0) begin
+      return;
+    end
+    u_mem.region_state(tag_desc[tag][96:57], count, cycle, unanswered, differing, last_answer);
+    written_checks++;
+    if (written_margin < 0 || cycle - last_answer < written_margin) begin
+      written_margin = cycle - last_answer;
+    end
+    if (unanswered > 0) begin
+      fail($sformatf("tag %03h presented its completion with %0d of its %0d bytes not yet written and answered",
+                     tag, unanswered, count));
+    end
+    if (differing > 0) begin
+      fail($sformatf("tag %03h presented its completion with %0d of its %0d bytes unlike the expected memory",
+                     tag, differing, count));
     end
   endfunction
 
@@ -394,6 +435,7 @@ module zdec_tb;
     repeat (cycles) @(posedge clk);
     #(period_ns * real'(pick(10, 90)) / 100.0);
     rst_n = 1;
+    rst_rise_time = $realtime;
   endtask
 
   task automatic reg_reset(int cycles);
@@ -416,6 +458,7 @@ module zdec_tb;
         repeat (cycles) @(posedge clk);
         #(period_ns * real'(pick(10, 90)) / 100.0);
         rst_n = 1;
+        rst_rise_time = $realtime;
       end
       begin
         repeat (reg_cycles) @(posedge reg_clk);
@@ -587,6 +630,7 @@ module zdec_tb;
       if (!desc_flush) begin
         tag_accepted[tag] = 1;
         accepted++;
+        u_mem.forget_region(desc_data[96:57], int'(desc_data[110:97]));
         void'(desc_queue.pop_front());
       end
     end
@@ -611,6 +655,9 @@ module zdec_tb;
 
   // COMPLETION MONITOR
   always @(posedge clk) begin
+    if (rst_n && cpl_valid === 1'b1 && (!prev_cpl_valid || prev_cpl_ready)) begin
+      check_written(cpl_data);
+    end
     if (cpl_valid === 1'b1 && cpl_ready) begin
       check_completion(cpl_data);
     end
@@ -676,6 +723,8 @@ module zdec_tb;
   function automatic void end_run();
     int total = errors + u_mem.errors + u_reg.errors;
     ended = 1;
+    $display("INFO: %0d completions checked against memory when presented, the closest %0d cycles after its last response",
+             written_checks, written_margin);
     $display("INFO: test %s set %s seed %0d: %0d cycles, %0d records completed, %0d failures", test_name, set_name,
              seed, cycle, completed, total);
     $display("FIGURE cycles %0d", cycle);
@@ -800,6 +849,9 @@ module zdec_tb;
     logic [31:0] mrd_max;
     logic [31:0] fill_max;
     real         rate;
+    longint      steady_start = 0;
+    longint      steady_bytes = 0;
+    bit          all_engines = 1;
     test_plain();
     take_host_test();
     reg_read(REG_CONFIG, config_value);
@@ -807,9 +859,38 @@ module zdec_tb;
     reg_read(REG_PERF_FILL_MAX, fill_max);
     host_test = 0;
     rate = real'(bytes_done) / real'(last_cpl_cycle - first_desc_cycle + 1);
-    $display("INFO: %0d bytes from cycle %0d to %0d; records per engine %0d %0d %0d %0d", bytes_done,
-             first_desc_cycle, last_cpl_cycle, engine_records[0], engine_records[1], engine_records[2],
-             engine_records[3]);
+    $display("INFO: %0d bytes from cycle %0d to %0d, %0.3f bytes a cycle over the whole run; records per engine %0d %0d %0d %0d",
+             bytes_done, first_desc_cycle, last_cpl_cycle, rate, engine_records[0], engine_records[1],
+             engine_records[2], engine_records[3]);
+
+    for (int e = 0; e < 4; e++) begin
+      if (engine_records[e] > 1) begin
+        $display("INFO: engine %0d: %0d records, first done at cycle %0d, mean %0.1f cycles between completions", e,
+                 engine_records[e], engine_first_cpl[e],
+                 real'(engine_last_cpl[e] - engine_first_cpl[e]) / real'(engine_records[e] - 1));
+      end else begin
+        $display("INFO: engine %0d: %0d records", e, engine_records[e]);
+      end
+      all_engines &= engine_first_cpl[e] >= 0;
+      if (engine_first_cpl[e] > steady_start) begin
+        steady_start = engine_first_cpl[e];
+      end
+    end
+
+    // Steady state: bytes completed after every engine has completed its first record, over the cycles from
+    // that point to the last completion. The start-up of the slots and the first fills stay out of it.
+    foreach (cpl_cycles[i]) begin
+      if (cpl_cycles[i] > steady_start) begin
+        steady_bytes += longint'(cpl_bytes[i]);
+      end
+    end
+    if (all_engines && last_cpl_cycle > steady_start) begin
+      rate = real'(steady_bytes) / real'(last_cpl_cycle - steady_start);
+    end else begin
+      fail("no steady state: an engine completed no record, or none completed after the last engine's first");
+      rate = 0.0;
+    end
+    $display("INFO: steady state %0d bytes from cycle %0d to %0d", steady_bytes, steady_start, last_cpl_cycle);
     $display("FIGURE decoded_bytes_per_cycle %0.3f", rate);
     $display("FIGURE engine_width_bytes %0d", config_value[7:0]);
     $display("FIGURE match_read_cycles %0d", mrd_max);
@@ -882,16 +963,26 @@ module zdec_tb;
   endtask
 
   // One register transfer cut by reg_rst_n at each reg_clk cycle, then an access in the first cycle after.
+  // A cut write is performed once or not at all, and one acknowledged before the cut is performed.
   task automatic reg_reset_sweep(int length, int reg_cycles);
+    logic [31:0] original;
+    logic [31:0] previous;
+    reg_read(REG_LOAD_REP2, original);
+    previous = original;
     for (int offset = 0; offset <= length + 2; offset++) begin
+      logic [31:0] data;
+      logic [31:0] read_back;
+      bit          done;
+      automatic logic [31:0] value = 32'h1000 + offset;
       fork
         begin
-          logic [31:0] data;
-          bit          done;
           if (offset % 2 == 0) begin
             u_reg.access(0, REG_ID, '0, data, done);
+            if (done && data !== ID_VALUE) begin
+              fail($sformatf("ID read cut by reg_rst_n at reg_clk cycle %0d returned %08h", offset, data));
+            end
           end else begin
-            u_reg.access(1, REG_UNMAPPED, 32'h1234_5678 + offset, data, done);
+            u_reg.access(1, REG_LOAD_REP2, value, data, done);
           end
         end
         begin
@@ -901,15 +992,31 @@ module zdec_tb;
       join
       reg_expect(REG_ID, ID_VALUE, $sformatf("first access after reg_rst_n at transfer cycle %0d", offset));
       reg_expect(REG_UNMAPPED, 32'h0, "unmapped address after reg_rst_n");
+      if (offset % 2 == 1) begin
+        reg_read(REG_LOAD_REP2, read_back);
+        if (done && read_back !== value) begin
+          fail($sformatf("write acknowledged before reg_rst_n at reg_clk cycle %0d: LOAD_REP2 reads %08h, expected %08h",
+                         offset, read_back, value));
+        end else if (!done && read_back !== value && read_back !== previous) begin
+          fail($sformatf("write cut by reg_rst_n at reg_clk cycle %0d: LOAD_REP2 reads %08h, expected %08h or %08h",
+                         offset, read_back, previous, value));
+        end
+        previous = read_back;
+      end
     end
+    reg_write(REG_LOAD_REP2, original);
   endtask
 
-  // One register transfer cut by rst_n at each clk cycle. The request must be performed after the reset.
+  // One register transfer cut by rst_n at each clk cycle. A request is performed after the reset unless the
+  // clk side performed it before, which shows as an acknowledge before rst_n rises and a cleared register.
   task automatic clk_reset_sweep(int length);
     for (int offset = 0; offset <= length + 2; offset++) begin
       logic [31:0] data;
       bit          done;
+      realtime     start_time;
+      realtime     ack_rise_time;
       automatic logic [31:0] value = 32'h100 + offset;
+      start_time = $realtime;
       fork
         begin
           if (offset % 2 == 0) begin
@@ -930,11 +1037,26 @@ module zdec_tb;
           clk_reset(RST_MIN);
         end
       join
-      if (offset % 2 == 1) begin
-        reg_expect(REG_LOAD_CONTENT, value, $sformatf("write cut by rst_n at clk cycle %0d", offset));
+
+      // reg_ack is driven from a rising edge half a period before the host saw it
+      ack_rise_time = u_reg.ack_seen_time - reg_period_ns / 2.0;
+      if (offset % 2 == 1 && done) begin
+        if (u_reg.ack_seen_time > start_time && ack_rise_time < rst_rise_time) begin
+          writes_cleared++;
+          reg_expect(REG_LOAD_CONTENT, 32'h0, $sformatf(
+                     "write cut by rst_n at clk cycle %0d, acknowledged %0.2f ns before rst_n rose (cleared)",
+                     offset, rst_rise_time - ack_rise_time));
+        end else begin
+          writes_after++;
+          reg_expect(REG_LOAD_CONTENT, value, $sformatf(
+                     "write cut by rst_n at clk cycle %0d, acknowledged %0.2f ns after rst_n rose (performed after it)",
+                     offset, ack_rise_time - rst_rise_time));
+        end
       end
       reg_expect(REG_ID, ID_VALUE, "ID after rst_n");
     end
+    $display("INFO: writes cut by rst_n: %0d performed before it and cleared, %0d performed after it", writes_cleared,
+             writes_after);
   endtask
 
   task automatic measure_transfer(output int reg_cycles, output int clk_cycles);
@@ -1047,6 +1169,9 @@ module zdec_tb;
     int latency_min = 4;
     int latency_max = 40;
     bit interleave = 0;
+    int hold_every = 0;
+    int hold_min = 0;
+    int hold_max = 0;
     set_name = name;
     desc_gap_pct = 10;
     cpl_ready_pct = 80;
@@ -1058,6 +1183,11 @@ module zdec_tb;
         latency_max = 24;
         desc_gap_pct = 0;
         cpl_ready_pct = 97;
+      end
+      "directed": begin
+        hold_every = 700;
+        hold_min = 300;
+        hold_max = 1500;
       end
       "short": begin
         set_name = "short";
@@ -1076,6 +1206,9 @@ module zdec_tb;
         interleave = 1;
         desc_gap_pct = pick(0, 60);
         cpl_ready_pct = pick(20, 100);
+        hold_every = pick(500, 1500);
+        hold_min = 200;
+        hold_max = pick(600, 2000);
         reg_period_ns = 3.333 * (1.0 + real'(pick(-8, 8)) / 1000.0);
       end
       default: ;
@@ -1084,10 +1217,15 @@ module zdec_tb;
       set_name = name;
     end
     u_mem.configure(seed, ready_pct, gap_pct, latency_min, latency_max, interleave);
+    u_mem.configure_holds(hold_every, hold_min, hold_max);
     $display("INFO: test %s, set %s, seed %0d: ready %0d%%, gaps %0d%%, read latency %0d to %0d, interleave %0d",
              test_name, set_name, seed, ready_pct, gap_pct, latency_min, latency_max, interleave);
     $display("INFO: descriptor gaps %0d%%, cpl_ready %0d%%, clk %0.4f ns, reg_clk %0.4f ns", desc_gap_pct,
              cpl_ready_pct, period_ns, reg_period_ns);
+    if (hold_every > 0) begin
+      $display("INFO: awready and B responses each held off for %0d to %0d cycles about every %0d cycles",
+               hold_min, hold_max, hold_every);
+    end
   endtask
 
   task automatic load_vectors();
@@ -1115,6 +1253,8 @@ module zdec_tb;
     foreach (last_order[e]) begin
       last_order[e] = -1;
       engine_records[e] = 0;
+      engine_first_cpl[e] = -1;
+      engine_last_cpl[e] = 0;
     end
     foreach (status_count[s]) begin
       status_count[s] = 0;

@@ -49,6 +49,8 @@ module zdec_tb_axi_mem (
   logic [256:0] expected [WORDS];    // bit 256 set: word not in any output region
   bit           rd_error [WORDS];
   bit           wr_error [WORDS];
+  logic [31:0]  answered [WORDS];    // bytes whose write burst has had its response
+  longint       answer_cycle [WORDS];
 
   // SETTINGS
   int unsigned rng = 0;
@@ -62,6 +64,9 @@ module zdec_tb_axi_mem (
   int          b_latency_min = 2;
   int          b_latency_max = 2;
   bit          interleave    = 0;
+  int          hold_every    = 0;        // mean cycles between holds of AW and of B, 0 for none
+  int          hold_min      = 0;
+  int          hold_max      = 0;
 
   // STATE
   longint      cycle = 0;
@@ -85,6 +90,11 @@ module zdec_tb_axi_mem (
   bit           w_last_queue [$];
   logic [41:0]  b_queue      [$];      // {ready cycle[39:0], resp[1:0]} per ID below
   logic [3:0]   b_id_queue   [$];
+  logic [19:0]  b_span_queue [$];      // {len[3:0], word[15:0]} of the burst
+  logic [511:0] b_strb_queue [$];      // strobes of its beats, beat k at [32k+31:32k]
+  logic [511:0] aw_strobes = '0;
+  int           aw_hold = 0;
+  int           b_hold = 0;
 
   // Previous cycle, for the hold checks.
   logic         prev_arvalid = 0;
@@ -133,6 +143,8 @@ module zdec_tb_axi_mem (
       expected[i] = {1'b1, 256'h0};
       rd_error[i] = 0;
       wr_error[i] = 0;
+      answered[i] = '0;
+      answer_cycle[i] = 0;
     end
     $readmemh({dir, "/mem.hex"}, mem);
     $readmemh({dir, "/expmem.hex"}, expected);
@@ -173,6 +185,38 @@ module zdec_tb_axi_mem (
     b_latency_min = 1 + latency_min / 2;
     b_latency_max = 1 + latency_max / 2;
     interleave = interleave_reads;
+  endfunction
+
+  // Long stretches of awready and of B responses held off, so that an early completion shows.
+  function automatic void configure_holds(int every, int length_min, int length_max);
+    hold_every = every;
+    hold_min = length_min;
+    hold_max = length_max;
+  endfunction
+
+  // OUTPUT REGION TRACKING
+  function automatic void forget_region(logic [39:0] address, int bytes);
+    for (int unsigned a = int'(address[20:0]); a < int'(address[20:0]) + bytes && a < WORDS * 32; a++) begin
+      answered[a / 32][a % 32] = 1'b0;
+    end
+  endfunction
+
+  // Bytes of [address, address + bytes) not answered before the given cycle, and bytes unlike the expected memory.
+  function automatic void region_state(logic [39:0] address, int bytes, longint limit_cycle, output int unanswered,
+                                       output int differing, output longint last_answer);
+    unanswered = 0;
+    differing = 0;
+    last_answer = 0;
+    for (int unsigned a = int'(address[20:0]); a < int'(address[20:0]) + bytes; a++) begin
+      if (a >= WORDS * 32 || !answered[a / 32][a % 32] || answer_cycle[a / 32] >= limit_cycle) begin
+        unanswered++;
+      end else if (expected[a / 32][256] || mem[a / 32][8*(a%32) +: 8] !== expected[a / 32][8*(a%32) +: 8]) begin
+        differing++;
+      end
+      if (a < WORDS * 32 && answer_cycle[a / 32] > last_answer) begin
+        last_answer = answer_cycle[a / 32];
+      end
+    end
   endfunction
 
   // FINAL COMPARE
@@ -227,6 +271,9 @@ module zdec_tb_axi_mem (
     w_last_queue.delete();
     b_queue.delete();
     b_id_queue.delete();
+    b_span_queue.delete();
+    b_strb_queue.delete();
+    aw_strobes = '0;
     foreach (read_beat[i]) begin
       read_beat[i] = 0;
     end
@@ -422,7 +469,12 @@ module zdec_tb_axi_mem (
           aw_queue.push_back({awid, awlen[3:0], awaddr[20:5]});
         end
       end
-      awready <= (reset_high < GRACE) || (aw_queue.size() < 16 && chance(aw_ready_pct));
+      if (aw_hold > 0) begin
+        aw_hold--;
+      end else if (hold_every > 0 && next_random() % hold_every == 0) begin
+        aw_hold = pick(hold_min, hold_max);
+      end
+      awready <= (reset_high < GRACE) || (aw_queue.size() < 16 && aw_hold == 0 && chance(aw_ready_pct));
 
       // W
       if (wvalid === 1'b1 && wready) begin
@@ -454,13 +506,17 @@ module zdec_tb_axi_mem (
           end
         end
         aw_burst_error |= wr_error[word];
+        aw_strobes[32*aw_beat +: 32] = strobe;
         if (aw_beat == int'(length)) begin
           b_queue.push_back({40'(cycle + longint'(pick(b_latency_min, b_latency_max))),
                              aw_burst_error ? 2'b10 : 2'b00});
           b_id_queue.push_back(id);
+          b_span_queue.push_back({length, aw_queue[0][15:0]});
+          b_strb_queue.push_back(aw_strobes);
           void'(aw_queue.pop_front());
           aw_beat = 0;
           aw_burst_error = 0;
+          aw_strobes = '0;
         end else begin
           aw_beat++;
         end
@@ -471,11 +527,23 @@ module zdec_tb_axi_mem (
         activity++;
         foreach (b_id_queue[i]) begin
           if (b_id_queue[i] == bid) begin
+            for (int k = 0; k <= int'(b_span_queue[i][19:16]); k++) begin
+              automatic logic [15:0] word = b_span_queue[i][15:0] + 16'(k);
+              answered[word] |= b_strb_queue[i][32*k +: 32];
+              answer_cycle[word] = cycle;
+            end
             b_queue.delete(i);
             b_id_queue.delete(i);
+            b_span_queue.delete(i);
+            b_strb_queue.delete(i);
             break;
           end
         end
+      end
+      if (b_hold > 0) begin
+        b_hold--;
+      end else if (hold_every > 0 && next_random() % hold_every == 0) begin
+        b_hold = pick(hold_min, hold_max);
       end
       if (!bvalid || bready === 1'b1) begin
         automatic int candidates [$];
@@ -489,7 +557,7 @@ module zdec_tb_axi_mem (
           end
         end
         bvalid <= 0;
-        if (candidates.size() > 0 && !chance(b_gap_pct)) begin
+        if (candidates.size() > 0 && b_hold == 0 && !chance(b_gap_pct)) begin
           automatic int index = candidates[pick(0, candidates.size() - 1)];
           bvalid <= 1;
           bid <= b_id_queue[index];

@@ -22,6 +22,7 @@ module zdec_tb_reg_host (
   bit     reset_seen = 0;
   longint cycle = 0;
   longint acks = 0;
+  realtime ack_seen_time = 0;           // falling edge at which the last acknowledge was seen
 
   logic   prev_req = 0;
   logic   prev_ack = 0;
@@ -59,6 +60,7 @@ module zdec_tb_reg_host (
         return;
       end
       if (reg_ack === 1'b1) begin
+        ack_seen_time = $realtime;
         break;
       end
       waited++;

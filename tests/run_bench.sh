@@ -5,11 +5,11 @@ cd "$(dirname "$0")/.."
 # arguments: [verilator|poppy|both] [test name ...]
 simulator=${1:-both}
 shift || true
-# FILELIST replaces the file list, PLUSARGS adds plusargs to every run
+# FILELIST replaces the file list, PLUSARGS adds plusargs to every run, BENCH_OUT moves the build folder
 filelist=${FILELIST:-tb/zdec_tb.f}
 extra=${PLUSARGS:-}
 period="+period_ns=0.833"
-out=build/bench
+out=${BENCH_OUT:-build/bench}
 
 runs=(
   "+test=workload"
