@@ -1,0 +1,47 @@
+// Read burst generator for a run of 32-byte words.
+module zdec_axi_rd_burst (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        start,
+  input  logic [34:0] start_word,
+  input  logic [9:0]  start_beats,
+  output logic        busy,
+
+  output logic        req_valid,
+  output logic [34:0] req_word,
+  output logic [3:0]  req_len,                   // beats minus one
+  input  logic        req_ready
+);
+
+  logic [34:0] word;
+  logic [9:0]  remaining;
+  logic [4:0]  room;
+  logic [4:0]  beats;
+
+  assign room      = 5'd16 - {1'b0, word[3:0]};
+  assign beats     = (remaining < {5'd0, room}) ? remaining[4:0] : room;
+  assign busy      = (remaining != '0);
+  assign req_valid = busy;
+  assign req_word  = word;
+  assign req_len   = 4'(beats - 5'd1);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      remaining <= '0;
+    end else if (start) begin
+      remaining <= start_beats;
+    end else if (req_valid && req_ready) begin
+      remaining <= remaining - {5'd0, beats};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      word <= start_word;
+    end else if (req_valid && req_ready) begin
+      word <= word + {30'd0, beats};
+    end
+  end
+
+endmodule
