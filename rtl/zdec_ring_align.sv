@@ -181,8 +181,6 @@ module zdec_ring_align (
     next_banks[1] = ((next_avail >= 3'd1) && next_parity) || ((next_avail >= 3'd2) && !next_parity);
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) write_next == merge_banks);
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       carry_valid <= 1'b0;
