@@ -247,12 +247,14 @@ module zdec_reg
 
   // HANDSHAKE
   // The request is a level: after a clk reset a request still held by the
-  // reg_clk side is performed again from the start.
+  // reg_clk side and not yet acknowledged is performed from the start. An
+  // acknowledge given before the reset is held through it until the request
+  // falls, together with its read data, so the reg_clk side never samples
+  // read data that the reset has changed.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state      <= R_IDLE;
-      ack        <= 1'b0;
-      rdata      <= '0;
+      ack        <= ack && request_sync;
       load_valid <= 1'b0;
     end else begin
       case (state)
@@ -267,7 +269,6 @@ module zdec_reg
           state <= R_EXEC;
         end
         R_EXEC: begin
-          rdata <= command_we ? 32'd0 : read_value;
           if (select_command) begin
             load_valid <= 1'b1;
             state      <= R_LOAD;
@@ -287,6 +288,12 @@ module zdec_reg
           state <= R_IDLE;
         end
       endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && (state == R_EXEC)) begin
+      rdata <= command_we ? 32'd0 : read_value;
     end
   end
 

@@ -29,8 +29,7 @@ module zdec_reg_port (
   // HANDSHAKE
   // A new request waits until the clk side has dropped its acknowledge,
   // which also covers a reg_clk reset in the middle of a transfer. Once
-  // raised, reg_ack holds until the host drops reg_req, because a clk reset
-  // can cut the acknowledge short and the request is then performed again.
+  // raised, reg_ack holds until the host drops reg_req.
   logic start;
 
   assign start = reg_req && !request && !reg_ack && !ack_sync;
