@@ -1,0 +1,11 @@
+foreach lef $::env(LEF_FILES) {
+    read_lef $lef
+}
+read_def $::env(DEF)
+
+# Supply wiring covers the cells at this scale, so it is left out.
+save_image -resolution 0.25 \
+    -display_option {Nets/Power false} \
+    -display_option {Nets/Ground false} \
+    -display_option {Misc/Instances/Pins false} \
+    $::env(PICTURE)

@@ -1,0 +1,63 @@
+set design $::env(DESIGN)
+set results $::env(RESULTS_DIR)
+set platform $::env(PLATFORM_DIR)
+file mkdir $results
+
+set_thread_count $::env(THREADS)
+
+proc run_hook {name} {
+    if {[info exists ::env(HOOK_DIR)] && [file exists $::env(HOOK_DIR)/$name.tcl]} {
+        uplevel #0 [list source $::env(HOOK_DIR)/$name.tcl]
+    }
+}
+
+proc read_views {} {
+    foreach lef $::env(LEF_FILES) {
+        read_lef $lef
+    }
+    foreach lib $::env(LIB_FILES) {
+        read_liberty $lib
+    }
+    set_dont_use $::env(DONT_USE)
+}
+
+# A stage starts from the database of the one before and ends with both forms: the
+# router's own database for restarts and a DEF for the other tools.
+proc load_stage {name} {
+    read_views
+    read_db $::results/$name.odb
+    read_sdc $::env(FLOW_SDC)
+    free_scan_enable
+    source $::platform/setRC.tcl
+}
+
+proc save_stage {name} {
+    write_db $::results/$name.odb
+    write_def $::results/$name.def
+    write_verilog $::results/$name.v
+}
+
+# The flow frees scan_en, so that the shift paths into the scan inputs get hold repair
+# too; the sign-off modes fix it by case analysis. Its setup counts only in shift mode at
+# 5 ns, so here only its hold is checked.
+proc free_scan_enable {} {
+    unset_case_analysis [get_ports scan_en]
+    set_false_path -setup -from [get_ports scan_en]
+}
+
+# Cell area of the standard cells and of the macros, in um2.
+proc placed_areas {} {
+    set block [ord::get_db_block]
+    set cells 0.0
+    set macros 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+        if {[$master isBlock]} {
+            set macros [expr {$macros + $area}]
+        } elseif {[$master getType] ne "CORE_WELLTAP" && ![$master isFiller]} {
+            set cells [expr {$cells + $area}]
+        }
+    }
+    return [list $cells $macros]
+}

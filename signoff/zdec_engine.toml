@@ -1,0 +1,55 @@
+include = "signoff/zdec_engine.limits.toml"
+design = "designs/zdec_engine.json"
+
+[vars]
+build = "build"                          # the Makefile's BUILD folder
+
+[[mode]]
+name = "func"
+sdc = ["constraints/zdec_engine.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/zdec_engine.shift.sdc"]
+
+# Partition budgets: the engine keeps 40% of the period on each side of its edge
+# registers, from the mean clock arrival, in all four placements.
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.025, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.025, 1.0]
+output_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x34"
+model = ["tb/models/fakeram7_256x34.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain ones after the floorplan and the chains are stitched after global placement"
+
+[files]
+synth = "$build/zdec_engine/1_synth.v"
+def = "$build/zdec_engine/6_final.def"
+gds = "$build/zdec_engine/6_final.gds"
