@@ -52,6 +52,7 @@
       "rtl/zdec_reset_sync.sv",
       "rtl/zdec_top.sv",
       "rtl/zdec_top_edge.sv",
+      "rtl/zdec_top_return.sv",
       "rtl/zdec_desc_queue.sv",
       "rtl/zdec_dispatch.sv",
       "rtl/zdec_cpl.sv",
@@ -76,9 +77,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=directed",
+      "+test=errors",
+      "+test=reload",
+      "+test=short",
+      "+test=reset_clk",
+      "+test=reset_reg",
+      "+test=reset_min",
+      "+test=mixed +seed=7"
     ],
-    "instance": "dut.u_engine0"
+    "instance": "dut.u_engine0",
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "model/zdec_model.py",

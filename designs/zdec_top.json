@@ -89,8 +89,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=directed",
+      "+test=errors",
+      "+test=reload",
+      "+test=short",
+      "+test=reset_clk",
+      "+test=reset_reg",
+      "+test=reset_min",
+      "+test=mixed +seed=7"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "model/zdec_model.py",
