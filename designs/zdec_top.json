@@ -104,6 +104,7 @@
   "spec": "doc/spec.rst",
   "model": "model/zdec_model.py",
   "macros": [
+    "zdec_engine",
     "fakeram7_256x256",
     "fakeram_256x128",
     "fakeram_256x64",
