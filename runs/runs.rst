@@ -1,0 +1,56 @@
+Runs
+====
+
+One row per run that decided something. Slacks are at the slow corner (SS, 0.63 V, 100 C) in
+``func`` mode, with ideal clocks before the clock tree. Cells are synthesized standard cells of
+one level (the top's count leaves out the four engines). A dash means the stage was not reached.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - RTL commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cells
+     - area (um2)
+   * - place-1
+     - zdec_engine
+     - before 0fb266e
+     - placement
+     - -52
+     - n/a
+     - -
+     - -
+     - -
+     - 62,914
+     - n/a
+   * - place-2
+     - zdec_engine
+     - 42547f5
+     - placement
+     - -154
+     - -55.4
+     - -
+     - -
+     - -
+     - 83,365
+     - 37,086
+   * - place-2
+     - zdec_top
+     - 42547f5
+     - placement
+     - -37
+     - -0.10
+     - -
+     - -
+     - -
+     - 83,146
+     - 294,999
+
+The records are in this folder: ``place-2.rst``.
