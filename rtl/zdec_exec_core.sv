@@ -144,6 +144,7 @@ module zdec_exec_core
   logic [63:0] bank_rdata [4];
   logic [1:0]  read_bank0;
   logic [1:0]  read_bank1;
+  logic        second_word;
   logic        write_valid;
   logic [73:0] write_data;               // {word, beat}
   logic [2:0]  write_level;
@@ -213,7 +214,8 @@ module zdec_exec_core
               && (credits > {4'd0, credit_taken})
               && (!use_sram || (write_level < 3'd3));
 
-  assign entry_ready = !planned_last && (!head_valid || (go && entry_done));
+  // The entry after a stop entry belongs to the next record, which may already be queued.
+  assign entry_ready = !planned_last && (!head_valid || (go && entry_done && !head_stop));
   assign lit_pop     = go ? lit_take + next_take : 4'd0;
   assign dict_pop    = (go && take_dict) ? match_take : 4'd0;
 
@@ -365,9 +367,13 @@ module zdec_exec_core
   assign read_bank0 = source[4:3];
   assign read_bank1 = source_next[1:0];
 
+  // A piece that ends inside its first source word leaves the second bank to the write queue.
+  assign second_word = ({1'b0, source[2:0]} + first.match_take) > 4'd8;
+
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      write_bank_hit[b] = first.valid && first.sram && ((read_bank0 == 2'(b)) || (read_bank1 == 2'(b)));
+      write_bank_hit[b] = first.valid && first.sram
+                          && ((read_bank0 == 2'(b)) || (second_word && (read_bank1 == 2'(b))));
     end
   end
 

@@ -23,9 +23,10 @@ module zdec_seq_reader
   output logic         idle
 );
 
-  // Rows go into two 128-bit slots in the order they are read, so the stream is a circle of 256
+  // Rows go into four 128-bit slots in the order they are read, so the stream is a circle of 512
   // bits in reading order and a read pointer walks it. A slot is refilled once its row is used up,
-  // that is with 128 bits or fewer left.
+  // that is with fewer than 384 bits left. Three rows ahead cover the ring's grant delay while the
+  // literal readers of the next record share the ring.
 
   typedef enum logic [2:0] {
     R_IDLE,
@@ -38,9 +39,9 @@ module zdec_seq_reader
   } reader_state_t;
 
   reader_state_t state;
-  logic [255:0]  rows;                   // slot 0 at [255:128], slot 1 at [127:0]
-  logic          slot;                   // slot of the next row
-  logic [7:0]    pointer;                // next bit in reading order
+  logic [511:0]  rows;                   // slot 0 at [511:384], slot 3 at [127:0]
+  logic [1:0]    slot;                   // slot of the next row
+  logic [8:0]    pointer;                // next bit in reading order
   logic [9:0]    next_row;               // ring position [13:4] of the next row to fetch
   logic [9:0]    rows_left;
   logic          request;
@@ -51,7 +52,8 @@ module zdec_seq_reader
   pos_t          last_pos;               // place of the stream's last byte
   logic [7:0]    mark_byte;
   logic [3:0]    mark_bits;              // padding zeros plus the mark bit
-  logic [255:0]  order;                  // stream bits in reading order, next bit at [0]
+  logic [511:0]  order;                  // stream bits in reading order, next bit at [0]
+  logic          step256 [351];
   logic          step128 [223];
   logic          step64  [159];
   logic          step32  [127];
@@ -63,7 +65,7 @@ module zdec_seq_reader
 
   // REQUEST CONTROL
   assign request_next = (state != R_IDLE) && (state != R_COUNT) && !flush && !request && !in_flight && !written
-                        && (rows_left != 10'd0) && (fill <= 9'd128);
+                        && (rows_left != 10'd0) && (fill < 9'd384);
 
   assign ring_req = request;
   assign ring_row = next_row[8:0];
@@ -109,17 +111,18 @@ module zdec_seq_reader
   // ROWS
   always_ff @(posedge clk) begin
     if (ring_rvalid && in_flight && !flush) begin
-      if (slot) begin
-        rows[127:0] <= ring_rdata;
-      end else begin
-        rows[255:128] <= ring_rdata;
-      end
+      case (slot)
+        2'd0:    rows[511:384] <= ring_rdata;
+        2'd1:    rows[383:256] <= ring_rdata;
+        2'd2:    rows[255:128] <= ring_rdata;
+        default: rows[127:0]   <= ring_rdata;
+      endcase
     end
   end
 
   // END MARK
   // The last byte of the stream is row byte last_byte of the first row, in slot 0.
-  assign mark_byte = rows[128 + 8 * last_byte +: 8];
+  assign mark_byte = rows[384 + 8 * last_byte +: 8];
 
   always_comb begin
     mark_bits = 4'd8;
@@ -135,7 +138,7 @@ module zdec_seq_reader
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state      <= R_IDLE;
-      slot       <= 1'b0;
+      slot       <= 2'd0;
       written    <= 1'b0;
       pointer    <= '0;
       fill       <= '0;
@@ -143,7 +146,7 @@ module zdec_seq_reader
       mark_error <= 1'b0;
     end else if (start) begin
       state      <= R_COUNT;
-      slot       <= 1'b0;
+      slot       <= 2'd0;
       written    <= 1'b0;
       pointer    <= '0;
       fill       <= '0;
@@ -155,11 +158,11 @@ module zdec_seq_reader
     end else begin
       written <= ring_rvalid && in_flight;
       if (ring_rvalid && in_flight) begin
-        slot <= !slot;
+        slot <= slot + 2'd1;
       end
       fill <= fill + (written ? 9'd128 : 9'd0) - (consume ? {2'd0, consume_bits} : 9'd0);
       if (consume) begin
-        pointer   <= pointer + {1'b0, consume_bits};
+        pointer   <= pointer + {2'b0, consume_bits};
         remaining <= remaining - {10'd0, consume_bits};
       end
 
@@ -176,7 +179,7 @@ module zdec_seq_reader
           state <= R_MARK;
         end
         R_MARK: begin
-          pointer    <= {4'd15 - last_byte, 3'd0} + {4'd0, mark_bits};
+          pointer    <= {1'b0, 4'd15 - last_byte, 3'd0} + {5'd0, mark_bits};
           fill       <= 9'd128 - {2'd0, 4'd15 - last_byte, 3'd0} - {5'd0, mark_bits};
           remaining  <= {stream_size, 3'd0} - {13'd0, mark_bits};
           mark_error <= (mark_byte == 8'd0);
@@ -196,11 +199,14 @@ module zdec_seq_reader
   // so the window taken after a consumption is in place for its next step. The rotation keeps
   // at each step only the places that the 96 outputs still need.
   always_comb begin
-    for (int q = 0; q < 256; q++) begin
-      order[q] = rows[255 - q];
+    for (int q = 0; q < 512; q++) begin
+      order[q] = rows[511 - q];
+    end
+    for (int i = 0; i < 351; i++) begin
+      step256[i] = pointer[8] ? order[(i + 256) % 512] : order[i];
     end
     for (int i = 0; i < 223; i++) begin
-      step128[i] = pointer[7] ? order[(i + 128) % 256] : order[i];
+      step128[i] = pointer[7] ? step256[i + 128] : step256[i];
     end
     for (int i = 0; i < 159; i++) begin
       step64[i] = pointer[6] ? step128[i + 64] : step128[i];

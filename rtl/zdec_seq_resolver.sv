@@ -19,7 +19,8 @@ module zdec_seq_resolver
   output logic [60:0] entry_data,
   output logic        job_valid,
   input  logic        job_ready,
-  output logic [26:0] job_data
+  output logic [26:0] job_data,
+  output logic        idle
 );
 
   localparam logic [1:0] ITEM_SEQ     = 2'd0;
@@ -37,6 +38,7 @@ module zdec_seq_resolver
   logic [13:0] position;                 // output bytes before this sequence
   logic [13:0] used;                     // literals consumed
   logic [13:0] rest;                     // literals left
+  logic [13:0] literals;                 // literals of the record
 
   // Taken item
   logic [1:0]  take_kind;
@@ -130,7 +132,7 @@ module zdec_seq_resolver
       take_offset   <= in_offset;
       take_lit_big  <= (in_kind == ITEM_SEQ) && (in_literals[16:14] != 3'd0);
       take_end      <= {1'b0, position} + {1'b0, ((in_kind == ITEM_END) ? rest : literals_sat)};
-      take_used     <= (in_kind == ITEM_END) ? {1'b0, lit_count} : {1'b0, used} + {1'b0, literals_sat};
+      take_used     <= (in_kind == ITEM_END) ? {1'b0, literals} : {1'b0, used} + {1'b0, literals_sat};
     end
   end
 
@@ -138,7 +140,7 @@ module zdec_seq_resolver
   // A corrupt sequence writes none of its bytes. Otherwise the first byte past the limit ends
   // the record with OVERFLOW.
   assign room          = {2'd0, limit} - {1'b0, take_end};
-  assign bad_literals  = take_lit_big || (take_used > {1'b0, lit_count});
+  assign bad_literals  = take_lit_big || (take_used > {1'b0, literals});
   assign zero_offset   = (take_offset == 32'd0);
   assign over_literals = take_end > {1'b0, limit};
   assign over_match    = {2'd0, take_match} > room;
@@ -156,6 +158,7 @@ module zdec_seq_resolver
       position    <= '0;
       used        <= '0;
       rest        <= lit_count;
+      literals    <= lit_count;
       limit       <= (capacity > 14'(MAX_RECORD)) ? 14'(MAX_RECORD) : capacity;
       check_valid <= 1'b0;
     end else begin
@@ -164,7 +167,7 @@ module zdec_seq_resolver
         if (!corrupt && !over_literals && !over_match) begin
           position <= take_end[13:0] + take_match;
           used     <= take_used[13:0];
-          rest     <= lit_count - take_used[13:0];
+          rest     <= literals - take_used[13:0];
         end
       end else if (source_free) begin
         check_valid <= 1'b0;
@@ -264,5 +267,8 @@ module zdec_seq_resolver
   assign entry_data  = {split_status, split_stop, split_distance, split_match - split_dict, split_dict,
                         split_literals};
   assign job_data    = {split_dict, split_dict_pos};
+
+  // The record has left once its stop entry is pushed.
+  assign idle = (state == S_IDLE) && !check_valid && !source_valid && !split_valid;
 
 endmodule

@@ -40,23 +40,51 @@ module zdec_sequences
   input  logic                      out_credit
 );
 
-  typedef enum logic [1:0] {
-    T_IDLE,
-    T_RUN,
-    T_STOP,
-    T_DONE
-  } record_state_t;
+  localparam int BACKLOG = 32;             // queued entries ahead of the executor's own eight
 
-  record_state_t state;
-  seq_cmd_t      cmd;
-  logic          launch;                 // units start one cycle after seq_start
-  logic          held_status;            // record completes with its command status
-  logic          stop_units;
+  typedef enum logic [1:0] {
+    F_IDLE,
+    F_RUN,
+    F_STOP
+  } front_state_t;
+
+  typedef enum logic [1:0] {
+    B_IDLE,
+    B_RUN,
+    B_STOP,
+    B_DONE
+  } back_state_t;
+
+  // Two records can be held: the decode side moves on to the next record as soon as the
+  // resolver has pushed the stop entry of the last one, while the executor still drains it.
+  seq_cmd_t      store [2];
+  logic          store_write;            // entry of the next seq_start
+  logic [1:0]    front_waiting;          // records the decode side has not taken
+  logic [1:0]    back_waiting;           // records the executor has not taken
+  logic          front_index;
+  logic          back_index;
+  logic [1:0]    front_finished;         // per entry, decode side done with the record
+  seq_cmd_t      cmd;                    // record on the decode side
+  seq_cmd_t      back_cmd;               // record in the executor
+  logic          unused_fields;          // each side reads only its own fields
+  front_state_t  front_state;
+  back_state_t   back_state;
+  logic          front_take;
+  logic          front_held;
+  logic          launch;                 // decode units start
+  logic          back_take;
+  logic          back_launch;            // executor units start
+  logic          back_held;              // record completes with its command status
+  logic          swap_pending;
+  logic          table_swap;
+  logic          resolver_idle;
+  logic          front_flush;
+  logic          back_flush;
   logic          decode_clk;
   logic          exec_clk;
   logic          decode_enable;
   logic          exec_enable;
-  logic          queue_rst_n;
+  logic          code_rst_n;
   logic          credit_return;          // out_credit, registered ahead of the executor's gate
 
   // Reader and decoder
@@ -98,8 +126,12 @@ module zdec_sequences
 
   // Executor
   logic [1:0]    unused_code_level;
+  logic [$clog2(BACKLOG+1)-1:0] unused_backlog_level;
   logic [3:0]    unused_entry_level;
-  logic [3:0]    unused_job_level;
+  logic [$clog2(BACKLOG+1)-1:0] unused_job_level;
+  logic          backlog_valid;
+  logic          backlog_ready;
+  logic [60:0]   backlog_data;
   logic          entry_in_valid;
   logic          entry_in_ready;
   logic [60:0]   entry_in_data;
@@ -109,6 +141,8 @@ module zdec_sequences
   logic          job_in_valid;
   logic          job_in_ready;
   logic [26:0]   job_in_data;
+  logic          job_out_valid;
+  logic [27:0]   job_out_data;
   logic          job_valid;
   logic          job_ready;
   logic [26:0]   job_data;
@@ -130,61 +164,134 @@ module zdec_sequences
   logic [13:0]   exec_count;
   logic          exec_busy;
 
-  // RECORD CONTROL
-  assign stop_units  = (state == T_STOP);
-  assign queue_rst_n = rst_n && !launch;
+  // RECORD STORE
+  assign cmd      = store[front_index];
+  assign back_cmd = store[back_index];
+
+  assign unused_fields = ^{cmd.lit_start, cmd.lit_seg, cmd.dict, back_cmd.nb_seq, back_cmd.seq_start,
+                           back_cmd.seq_size, back_cmd.ll_mode, back_cmd.of_mode, back_cmd.ml_mode,
+                           back_cmd.ll_rle, back_cmd.of_rle, back_cmd.ml_rle, back_cmd.ll_log,
+                           back_cmd.ml_log, back_cmd.of_log, back_cmd.content_size, back_cmd.rep1,
+                           back_cmd.rep2, back_cmd.rep3, back_cmd.capacity};
 
   always_ff @(posedge clk) begin
     if (seq_start) begin
-      cmd <= seq_cmd;
+      store[store_write] <= seq_cmd;
     end
   end
 
+  // DECODE SIDE
+  assign front_take  = (front_state == F_IDLE) && (front_waiting != 2'd0);
+  assign front_held  = (cmd.status != ST_OK);
+  assign front_flush = (front_state == F_STOP);
+  assign code_rst_n  = rst_n && !launch;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      state       <= T_IDLE;
-      launch      <= 1'b0;
-      held_status <= 1'b0;
-      seq_done    <= 1'b0;
-      seq_status  <= ST_OK;
-      seq_count   <= '0;
-      seq_mrd_max <= '0;
+      store_write    <= 1'b0;
+      front_waiting  <= '0;
+      front_index    <= 1'b0;
+      front_finished <= '0;
+      front_state    <= F_IDLE;
+      launch         <= 1'b0;
     end else begin
-      launch   <= seq_start && (seq_cmd.status == ST_OK);
-      seq_done <= 1'b0;
-      case (state)
-        T_IDLE: begin
-          if (seq_start) begin
-            held_status <= (seq_cmd.status != ST_OK);
-            state       <= (seq_cmd.status != ST_OK) ? T_STOP : T_RUN;
+      launch        <= front_take && !front_held;
+      front_waiting <= front_waiting + {1'b0, seq_start} - {1'b0, front_take};
+      if (seq_start) begin
+        store_write                 <= !store_write;
+        front_finished[store_write] <= 1'b0;
+      end
+      case (front_state)
+        F_IDLE: begin
+          if (front_take && front_held) begin
+            front_finished[front_index] <= 1'b1;
+            front_index                 <= !front_index;
+          end else if (front_take) begin
+            front_state <= F_RUN;
           end
         end
-        T_RUN: begin
-          if (exec_finished) begin
-            state <= T_STOP;
-          end
-        end
-        T_STOP: begin
-          if (reader_idle && lit_idle && dict_idle) begin
-            state <= T_DONE;
+        F_RUN: begin
+          if (resolver_idle && !launch) begin
+            front_state <= F_STOP;
           end
         end
         default: begin
-          state       <= T_IDLE;
+          if (reader_idle) begin
+            front_finished[front_index] <= 1'b1;
+            front_index                 <= !front_index;
+            front_state                 <= F_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  // TABLE SWAP
+  // A swap waits until the decode side has finished the record before, whose reads use the
+  // active tables until then.
+  assign table_swap = (fse_swap || swap_pending) && (front_state == F_IDLE);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      swap_pending <= 1'b0;
+    end else begin
+      swap_pending <= (fse_swap || swap_pending) && !table_swap;
+    end
+  end
+
+  // EXECUTOR SIDE
+  assign back_take  = (back_state == B_IDLE) && (back_waiting != 2'd0);
+  assign back_flush = (back_state == B_STOP);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      back_waiting <= '0;
+      back_index   <= 1'b0;
+      back_state   <= B_IDLE;
+      back_launch  <= 1'b0;
+      back_held    <= 1'b0;
+      seq_done     <= 1'b0;
+      seq_status   <= ST_OK;
+      seq_count    <= '0;
+      seq_mrd_max  <= '0;
+    end else begin
+      back_launch  <= back_take && (back_cmd.status == ST_OK);
+      back_waiting <= back_waiting + {1'b0, seq_start} - {1'b0, back_take};
+      seq_done     <= 1'b0;
+      case (back_state)
+        B_IDLE: begin
+          if (back_take) begin
+            back_held  <= (back_cmd.status != ST_OK);
+            back_state <= (back_cmd.status != ST_OK) ? B_STOP : B_RUN;
+          end
+        end
+        B_RUN: begin
+          if (exec_finished) begin
+            back_state <= B_STOP;
+          end
+        end
+        B_STOP: begin
+          if (lit_idle && dict_idle && front_finished[back_index]) begin
+            back_state <= B_DONE;
+          end
+        end
+        default: begin
+          back_state  <= B_IDLE;
+          back_index  <= !back_index;
           seq_done    <= 1'b1;
-          seq_status  <= held_status ? cmd.status : exec_status;
-          seq_count   <= held_status ? 14'd0 : exec_count;
-          seq_mrd_max <= held_status ? 5'd0 : mrd_max;
+          seq_status  <= back_held ? back_cmd.status : exec_status;
+          seq_count   <= back_held ? 14'd0 : exec_count;
+          seq_mrd_max <= back_held ? 5'd0 : mrd_max;
         end
       endcase
     end
   end
 
   // CLOCK GATES
-  // The units start one cycle after seq_start, when the state has left T_IDLE. The executor
-  // clock also runs for returned output credits and for history writes still queued.
-  assign decode_enable = !rst_n || (state != T_IDLE);
-  assign exec_enable   = decode_enable || credit_return || exec_busy;
+  // The decode clock runs while a record is on the decode side. The executor clock also runs
+  // for queue writes from the resolver, returned output credits and history writes still queued.
+  assign decode_enable = !rst_n || (front_state != F_IDLE);
+  assign exec_enable   = decode_enable || (back_state != B_IDLE) || credit_return || exec_busy;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -213,7 +320,7 @@ module zdec_sequences
     .clk          (decode_clk),
     .rst_n        (rst_n),
     .start        (launch && (cmd.nb_seq != 17'd0) && (cmd.seq_size != 14'd0)),
-    .flush        (stop_units),
+    .flush        (front_flush),
     .stream_start (cmd.seq_start),
     .stream_size  (cmd.seq_size),
     .ring_req     (sr_ring_req),
@@ -239,7 +346,7 @@ module zdec_sequences
     .fill_ll  (fse_fill_ll),
     .fill_ml  (fse_fill_ml),
     .fill_of  (fse_fill_of),
-    .swap     (fse_swap),
+    .swap     (table_swap),
     .ll_mode  (cmd.ll_mode),
     .ml_mode  (cmd.ml_mode),
     .of_mode  (cmd.of_mode),
@@ -259,7 +366,7 @@ module zdec_sequences
     .clk           (decode_clk),
     .rst_n         (rst_n),
     .start         (launch),
-    .flush         (stop_units),
+    .flush         (front_flush),
     .nb_seq        (cmd.nb_seq),
     .stream_empty  (cmd.seq_size == 14'd0),
     .ll_mode       (cmd.ll_mode),
@@ -298,7 +405,7 @@ module zdec_sequences
     .DEPTH (2)
   ) u_codes (
     .clk       (decode_clk),
-    .rst_n     (queue_rst_n),
+    .rst_n     (code_rst_n),
     .in_valid  (item_valid),
     .in_ready  (item_ready),
     .in_data   ({item_of_extra, item_ml_extra, item_ll_extra, item_of_code, item_ml_code,
@@ -351,19 +458,41 @@ module zdec_sequences
     .entry_data   (entry_in_data),
     .job_valid    (job_in_valid),
     .job_ready    (job_in_ready),
-    .job_data     (job_in_data)
+    .job_data     (job_in_data),
+    .idle         (resolver_idle)
   );
 
   // EXECUTE
+  // The queues carry entries of the next record behind those of the record in the executor.
+  // The stop flag ends a record among the entries, and each job carries its record's store
+  // entry, so that the dictionary stream takes only jobs of the record in the executor.
+  // The backlog lets the decode side run ahead of a record whose execution is the slower part,
+  // so that it reaches the next record early. The short queue behind it keeps the planner's
+  // entry read to a small multiplexer.
+  zdec_fifo #(
+    .WIDTH (61),
+    .DEPTH (BACKLOG)
+  ) u_backlog (
+    .clk       (exec_clk),
+    .rst_n     (rst_n),
+    .in_valid  (entry_in_valid),
+    .in_ready  (entry_in_ready),
+    .in_data   (entry_in_data),
+    .out_valid (backlog_valid),
+    .out_ready (backlog_ready),
+    .out_data  (backlog_data),
+    .level     (unused_backlog_level)
+  );
+
   zdec_fifo #(
     .WIDTH (61),
     .DEPTH (8)
   ) u_entries (
     .clk       (exec_clk),
-    .rst_n     (queue_rst_n),
-    .in_valid  (entry_in_valid),
-    .in_ready  (entry_in_ready),
-    .in_data   (entry_in_data),
+    .rst_n     (rst_n),
+    .in_valid  (backlog_valid),
+    .in_ready  (backlog_ready),
+    .in_data   (backlog_data),
     .out_valid (entry_valid),
     .out_ready (entry_ready),
     .out_data  (entry_data),
@@ -371,28 +500,31 @@ module zdec_sequences
   );
 
   zdec_fifo #(
-    .WIDTH (27),
-    .DEPTH (8)
+    .WIDTH (28),
+    .DEPTH (BACKLOG)
   ) u_jobs (
     .clk       (exec_clk),
-    .rst_n     (queue_rst_n),
+    .rst_n     (rst_n),
     .in_valid  (job_in_valid),
     .in_ready  (job_in_ready),
-    .in_data   (job_in_data),
-    .out_valid (job_valid),
+    .in_data   ({front_index, job_in_data}),
+    .out_valid (job_out_valid),
     .out_ready (job_ready),
-    .out_data  (job_data),
+    .out_data  (job_out_data),
     .level     (unused_job_level)
   );
+
+  assign job_valid = job_out_valid && (job_out_data[27] == back_index) && (back_state == B_RUN) && !back_launch;
+  assign job_data  = job_out_data[26:0];
 
   zdec_exec_literals u_literals (
     .clk          (exec_clk),
     .rst_n        (rst_n),
-    .start        (launch),
-    .flush        (stop_units),
-    .finish       ((state == T_DONE) && (cmd.lit_count != 14'd0)),
-    .lit_start    (cmd.lit_start),
-    .lit_seg      (cmd.lit_seg),
+    .start        (back_launch),
+    .flush        (back_flush),
+    .finish       ((back_state == B_DONE) && (back_cmd.lit_count != 14'd0)),
+    .lit_start    (back_cmd.lit_start),
+    .lit_seg      (back_cmd.lit_seg),
     .lbr_req      (lbr_req),
     .lbr_row      (lbr_row),
     .lbr_gnt      (lbr_gnt),
@@ -410,9 +542,9 @@ module zdec_sequences
   zdec_exec_dict u_dict (
     .clk       (exec_clk),
     .rst_n     (rst_n),
-    .start     (launch),
-    .flush     (stop_units),
-    .dict      (cmd.dict),
+    .start     (back_launch),
+    .flush     (back_flush),
+    .dict      (back_cmd.dict),
     .job_valid (job_valid),
     .job_ready (job_ready),
     .job_data  (job_data),
@@ -433,7 +565,7 @@ module zdec_sequences
   zdec_exec_core u_core (
     .clk         (exec_clk),
     .rst_n       (rst_n),
-    .start       (launch),
+    .start       (back_launch),
     .entry_valid (entry_valid),
     .entry_ready (entry_ready),
     .entry_data  (entry_data),

@@ -130,9 +130,13 @@ module zdec_slot
   logic [1:0]   mark_entry;
   logic [1:0]   p_ptr;
   logic [1:0]   l_ptr;
-  logic [1:0]   s_ptr;
+  logic [1:0]   start_ptr;                  // record of the last seq_start
+  logic [1:0]   s_ptr;                      // oldest record in the sequence path
+  logic [1:0]   s_next_ptr;                 // record behind it
   logic         l_busy;
   logic         s_busy;
+  logic         s_next_busy;
+  logic         s_next_swap;                // its FSE tables may not be swapped in yet
 
   // RING SPACE
   logic [9:0]   alloc_row;
@@ -167,6 +171,7 @@ module zdec_slot
   pos_t         lit_floor;
   pos_t         l_lit_end;
   pos_t         s_lit_end;
+  pos_t         s_next_lit_end;
   pos_t         free_distance;
   pos_t         s_lit_span;
 
@@ -185,6 +190,11 @@ module zdec_slot
   pos_t [3:0]   l_lit_start;
   logic [3:0][13:0] l_lit_seg;
   logic         l_lit_go;
+  logic         unused_inputs;
+
+  // Last_Block and the literal fields that only the literal path reads
+  assign unused_inputs = ^{hdr_data[0], res_lit_cmd.rle_byte, res_lit_cmd.src_start, res_lit_cmd.src_size,
+                           res_lit_cmd.len_a, res_lit_cmd.len_b, res_lit_cmd.len_c};
 
   // FETCH
   assign fetch_go = (fetch_ptr != write_ptr) && ({1'b0, entry_rows[fetch_ptr]} <= ring_space);
@@ -226,7 +236,7 @@ module zdec_slot
   assign p_valid    = (p_ptr != write_ptr);
   assign advance_pl = parsed && !l_busy && (pl_step == 2'd0) &&
                       (!entry_needs_huf[p_ptr] || entry_huf_done[p_ptr]);
-  assign advance_ls = l_busy && lit_finished && !s_busy && (ls_step == 2'd0) && (pl_step == 2'd0) &&
+  assign advance_ls = l_busy && lit_finished && !s_next_busy && (ls_step == 2'd0) && (pl_step == 2'd0) &&
                       (!entry_needs_fse[l_ptr] || entry_fse_done[l_ptr]);
 
   // PARSER REQUEST
@@ -248,6 +258,8 @@ module zdec_slot
 
   // FILL REQUESTS
   // A shadow table is free for a record once every older record that needs that table has swapped it in.
+  // The sequence path swaps the FSE tables of a second record only when the decode of the first has
+  // finished, which is before the first record's seq_done, so until then no FSE pass may start.
   always_comb begin
     huf_want  = parsed && entry_needs_huf[p_ptr] && !entry_huf_done[p_ptr];
     huf_entry = p_ptr;
@@ -258,6 +270,9 @@ module zdec_slot
     end else begin
       fse_want  = parsed && entry_needs_fse[p_ptr] && !entry_fse_done[p_ptr];
       fse_entry = p_ptr;
+    end
+    if (s_next_busy && s_next_swap) begin
+      fse_want = 1'b0;
     end
     fse_dict = entry_dict[fse_entry];
   end
@@ -270,9 +285,13 @@ module zdec_slot
       arrive_ptr     <= '0;
       p_ptr          <= '0;
       l_ptr          <= '0;
+      start_ptr      <= '0;
       s_ptr          <= '0;
+      s_next_ptr     <= '0;
       l_busy         <= 1'b0;
       s_busy         <= 1'b0;
+      s_next_busy    <= 1'b0;
+      s_next_swap    <= 1'b0;
       alloc_row      <= '0;
       ring_space     <= 11'd512;
       release_valid  <= 1'b0;
@@ -365,15 +384,34 @@ module zdec_slot
         lit_finished <= 1'b1;
       end
 
-      // L to S: swap the FSE tables, then start the sequences a cycle later.
+      // Record end
+      done_valid <= seq_done;
+      if (seq_done) begin
+        lit_floor   <= s_lit_end;
+        s_busy      <= s_next_busy;
+        s_ptr       <= s_next_ptr;
+        s_lit_end   <= s_next_lit_end;
+        s_next_busy <= 1'b0;
+      end
+
+      // L to S: swap the FSE tables, then start the sequences a cycle later. The sequence path
+      // takes a second record while it still executes the first.
       fse_swap  <= 1'b0;
       seq_start <= 1'b0;
       if (advance_ls) begin
-        s_busy    <= 1'b1;
-        s_ptr     <= l_ptr;
-        s_lit_end <= l_lit_end;
+        start_ptr <= l_ptr;
         fse_swap  <= entry_needs_fse[l_ptr];
         ls_step   <= 2'd1;
+        if (s_busy && !seq_done) begin
+          s_next_busy    <= 1'b1;
+          s_next_ptr     <= l_ptr;
+          s_next_lit_end <= l_lit_end;
+          s_next_swap    <= entry_needs_fse[l_ptr];
+        end else begin
+          s_busy    <= 1'b1;
+          s_ptr     <= l_ptr;
+          s_lit_end <= l_lit_end;
+        end
       end
       if (ls_step == 2'd1) begin
         seq_start <= 1'b1;
@@ -383,13 +421,6 @@ module zdec_slot
         l_busy       <= 1'b0;
         lit_finished <= 1'b0;
         ls_step      <= 2'd0;
-      end
-
-      // Record end
-      done_valid <= seq_done;
-      if (seq_done) begin
-        s_busy    <= 1'b0;
-        lit_floor <= s_lit_end;
       end
     end
   end
@@ -475,24 +506,25 @@ module zdec_slot
     seq_cmd.ll_rle       = l_ll_rle;
     seq_cmd.of_rle       = l_of_rle;
     seq_cmd.ml_rle       = l_ml_rle;
-    seq_cmd.ll_log       = entry_tables[s_ptr][3:0];
-    seq_cmd.ml_log       = entry_tables[s_ptr][7:4];
-    seq_cmd.of_log       = entry_tables[s_ptr][11:8];
+    seq_cmd.ll_log       = entry_tables[start_ptr][3:0];
+    seq_cmd.ml_log       = entry_tables[start_ptr][7:4];
+    seq_cmd.of_log       = entry_tables[start_ptr][11:8];
     seq_cmd.lit_count    = l_lit_count;
     seq_cmd.lit_start    = l_lit_start;
     seq_cmd.lit_seg      = l_lit_seg;
-    seq_cmd.dict         = entry_dict[s_ptr];
-    seq_cmd.content_size = entry_content[s_ptr];
-    seq_cmd.rep1         = entry_rep1[s_ptr];
-    seq_cmd.rep2         = entry_rep2[s_ptr];
-    seq_cmd.rep3         = entry_rep3[s_ptr];
-    seq_cmd.capacity     = entry_capacity[s_ptr];
+    seq_cmd.dict         = entry_dict[start_ptr];
+    seq_cmd.content_size = entry_content[start_ptr];
+    seq_cmd.rep1         = entry_rep1[start_ptr];
+    seq_cmd.rep2         = entry_rep2[start_ptr];
+    seq_cmd.rep3         = entry_rep3[start_ptr];
+    seq_cmd.capacity     = entry_capacity[start_ptr];
   end
 
   // LITERAL-BUFFER SPACE
   // The sequence path may leave a record's literals unread (OVERFLOW or CORRUPT) and does not count the
   // row padding, so the free position passed to the literal writer is the sequence path's own position
-  // held between the start and the end of the S record's literals, and the released end when S is empty.
+  // held between the start and the end of the oldest S record's literals, and the released end when S
+  // is empty.
   assign free_distance = seq_free_pos - lit_floor;
   assign s_lit_span    = s_lit_end - lit_floor;
 
