@@ -349,7 +349,15 @@ An engine holds up to three records, one in each slot:
      - sequence decode and execution, output
 
 A record moves from P to L when its data has arrived, its Huffman fill has finished and L is free.
-It moves from L to S when its literals are done, its FSE fill has finished and S is free. Records
+It moves from L to S when its literals are done, its FSE fill has finished and S has room.
+
+Stage S is split into a decode side (sequence bitstream, FSE states, repeat offsets, resolver) and
+an executor, and holds two records. The decode side takes record ``r`` as soon as it has resolved
+the last entry of ``r - 1``, while the executor is still writing ``r - 1``'s output, so the 30 to 40
+cycles from a record's start to its first output beat no longer fall between records. Resolved
+entries wait in a 32-entry backlog ahead of the executor's 8-entry queue, and the bit buffer of the
+sequence reader holds four 16-byte rows. ``done_`` still follows the record's last output beat, in
+record order. Records
 whose status is decided before stage S (READ_ERROR, SOFTWARE, or CORRUPT from the headers or a
 Huffman stream) pass through the slots in order and complete with count 0.
 
@@ -363,7 +371,9 @@ filled by separate passes.
 - When record ``r - 1`` enters L, the Huffman shadow is free, and a Huffman pass writes ``r``'s table
   into all four decoder copies. The Huffman tables swap when ``r`` enters L.
 - When ``r - 1`` enters S, the FSE shadow is free, and an FSE pass writes ``r``'s three tables. The
-  FSE tables swap when ``r`` enters S.
+  FSE tables swap when ``r`` enters S and the decode side has finished ``r - 1``, since the
+  executor's queued entries no longer need the table. The next FSE pass waits until the older
+  record in S has completed.
 
 Each pass reads all 256 rows of bank ``d(r)`` and writes only the fields of its tables. An engine
 runs one pass at a time.
@@ -584,6 +594,33 @@ the short T_S of the four-stream records makes up the difference.
 
 The testbench's workload run reports the sustained figure as ``decoded_bytes_per_cycle`` and the
 longest fill pass as ``table_fill_cycles``.
+
+Measured on the RTL
+~~~~~~~~~~~~~~~~~~~
+
+The workload run of the testbench (``+test=workload``, Verilator, seed 1) measures the steady
+state after every engine has completed its first record:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 26
+
+   * - RTL
+     - bytes a cycle
+     - cycles a record, mean over engines
+     - note
+   * - stage S one record at a time (commit 42547f5)
+     - 18.49
+     - 872
+     - 35 to 50 cycles lost at each record boundary
+   * - stage S overlapped (commit 0df1890)
+     - 20.35
+     - 794
+     - seeds 2 to 8: 19.75 to 20.63
+
+The margin is about 2%. With seed 6 one engine ends the run with two one-stream records in a row,
+and the figure falls to 19.75. Output credits never throttled an engine in these runs. One-stream
+records stay decoder-bound at two cycles a sequence, as the model predicts.
 
 Fixed latencies
 ---------------
