@@ -611,7 +611,7 @@ state after every engine has completed its first record:
      - note
    * - stage S one record at a time (commit 42547f5)
      - 18.49
-     - 872
+     - 873
      - 35 to 50 cycles lost at each record boundary
    * - stage S overlapped (commit 0df1890)
      - 20.35
