@@ -43,6 +43,11 @@ model = ["tb/models/fakeram_256x64.sv"]
 name = "fakeram7_256x34"
 model = ["tb/models/fakeram7_256x34.sv"]
 
+# The bench runs the whole top, so the top's banks need their model here too.
+[[macro]]
+name = "fakeram7_256x256"
+model = ["tb/models/fakeram7_256x256.sv"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
