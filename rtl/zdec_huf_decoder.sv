@@ -49,9 +49,11 @@ module zdec_huf_decoder
   state_t                       state;
   logic                         dual;
   logic [COPIES-1:0][3:0]       offset;       // copy read offsets, offset[0] = 0
-  logic [COPIES-1:0]            use_copy;
+  logic [COPIES-1:0]            use_copy;     // offset set and unlike every lower copy's
+  logic [COPIES-1:0][2:0]       offset_high;  // offset / 4, one-hot
+  logic [COPIES-1:0][3:0]       offset_low;   // offset % 4, one-hot
   logic [COPIES-1:0][COPIES-1:0][4:0] view_shift;
-  logic signed [17:0]           bits_left;    // stream bits still to decode
+  logic signed [17:0]           bits_left;    // stream bits still to decode, one cycle behind
   logic [13:0]                  remaining;
   logic [13:0]                  size_reg;
   logic [1:0][127:0]            slot;
@@ -60,7 +62,7 @@ module zdec_huf_decoder
   logic [YBITS-1:0]             window;
   logic                         window_valid;
   logic                         addr_valid;
-  logic [COPIES-1:0][7:0]       entry_hot;    // entry of the row being read
+  logic [COPIES-1:0][2:0]       entry_sel;    // entry of the row being read
   logic [127:0]                 row_bytes;
   logic [3:0]                   row_fill;
   logic [9:0]                   out_row;
@@ -176,129 +178,186 @@ module zdec_huf_decoder
     end
   end
 
-  // TABLE ENTRIES
-  // Every entry of the row is decoded before the entry select, so that the select is the
-  // last step before the length is known.
-  logic [COPIES-1:0][11:0] length_raw;
-  logic [COPIES-1:0][7:0]  symbol;
-  logic [COPIES-1:0]       length_zero_raw;
-  logic [COPIES-1:0]       match_raw;        // first code length equals offset j
-  logic [COPIES-1:0][4:0]  length_sum;       // offset plus code length of each copy
-  logic                    out_space;
-  logic                    go;
+  // CANDIDATES
+  // Everything that moves with the consumed length is formed for each case and code length
+  // while the tables are read, from registers only. After the table output only selects remain.
+  localparam logic signed [8:0] WINDOW_NEED = 9'(YBITS - 1);
+
+  logic [COPIES-1:0][11:0][4:0]              amount;          // bits taken by case c, code length l
+  logic [COPIES-1:0][11:0][7:0]              point_cand;
+  logic [COPIES-1:0][11:0]                   cross_cand;      // read point enters the other slot
+  logic [COPIES-1:0][11:0][8:0]              available_cand;
+  logic [COPIES-1:0][11:0]                   valid_cand;
+  logic [COPIES-1:0][COPIES-1:0][11:0][10:0] addr_cand;
+  logic [COPIES-1:0][11:0][YBITS-1:0]        window_cand;
 
   always_comb begin
-    for (int i = 0; i < COPIES; i++) begin
-      length_raw[i]      = '0;
-      symbol[i]          = '0;
-      length_zero_raw[i] = 1'b0;
-      length_sum[i]      = '0;
-      for (int e = 0; e < 8; e++) begin
-        if (entry_hot[i][e]) begin
-          symbol[i]     = symbol[i] | table_data[i][16*e+4 +: 8];
-          length_sum[i] = length_sum[i] | ({1'b0, offset[i]} + {1'b0, table_data[i][16*e +: 4]});
-          for (int l = 0; l < 12; l++) begin
-            length_raw[i][l] = length_raw[i][l] | (table_data[i][16*e +: 4] == 4'(l));
-          end
-          length_zero_raw[i] = length_zero_raw[i] | (table_data[i][16*e +: 4] == 4'd0);
+    for (int c = 0; c < COPIES; c++) begin
+      for (int l = 0; l < 12; l++) begin
+        amount[c][l]         = {1'b0, offset[c]} + 5'(l);
+        point_cand[c][l]     = point - {3'b000, amount[c][l]};
+        cross_cand[c][l]     = (point_cand[c][l][7] != point[7]);
+        available_cand[c][l] = {1'b0, available} - {4'b0000, amount[c][l]};
+        valid_cand[c][l]     = ((reserve_available - $signed({4'b0000, amount[c][l]})) >= WINDOW_NEED);
+        window_cand[c][l]    = case_bits[c][YBITS+10-l -: YBITS];
+        for (int i = 0; i < COPIES; i++) begin
+          addr_cand[c][i][l] = view[c][i][21-l -: 11];
         end
       end
     end
-    match_raw = '0;
-    for (int e = 0; e < 8; e++) begin
-      for (int j = 1; j < COPIES; j++) begin
-        match_raw[j] = match_raw[j] | (entry_hot[0][e] && (table_data[0][16*e +: 4] == offset[j]));
+  end
+
+  // TABLE ENTRIES
+  // The fill writes each code length as two one-hot fields (length / 4 and length % 4) and a
+  // flag for a length that the format forbids, so no decode follows the entry select.
+  logic [COPIES-1:0][7:0]  entry_hot;
+  logic [COPIES-1:0][2:0]  length_high;
+  logic [COPIES-1:0][3:0]  length_low;
+  logic [COPIES-1:0][11:0] length_raw;       // one-hot code length
+  logic [COPIES-1:0][7:0]  symbol;
+  logic [COPIES-1:0]       length_bad_raw;   // zero, or longer than the format allows
+  logic [COPIES-1:0]       match_raw;        // first code length equals offset j
+
+  always_comb begin
+    for (int i = 0; i < COPIES; i++) begin
+      entry_hot[i] = 8'b0000_0001 << entry_sel[i];
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < COPIES; i++) begin
+      length_low[i]     = '0;
+      symbol[i]         = '0;
+      length_high[i]    = '0;
+      length_bad_raw[i] = 1'b0;
+      for (int e = 0; e < 8; e++) begin
+        if (entry_hot[i][e]) begin
+          length_low[i]     = length_low[i] | table_data[i][16*e +: 4];
+          symbol[i]         = symbol[i] | table_data[i][16*e+4 +: 8];
+          length_high[i]    = length_high[i] | table_data[i][16*e+12 +: 3];
+          length_bad_raw[i] = length_bad_raw[i] | table_data[i][16*e+15];
+        end
       end
+      for (int l = 0; l < 12; l++) begin
+        length_raw[i][l] = length_high[i][l/4] && length_low[i][l%4];
+      end
+    end
+    match_raw = '0;
+    for (int j = 1; j < COPIES; j++) begin
+      match_raw[j] = ((length_high[0] & offset_high[j]) != '0) && ((length_low[0] & offset_low[j]) != '0);
     end
   end
 
   // A row can only complete from a fill of 14 or more, so only then must the queue have room.
+  logic out_space;
+  logic go;
+  logic [COPIES-1:0] second_allowed;
+
   assign go = (state == RUN) && addr_valid && window_valid && (remaining != '0)
               && (out_space || (row_fill < 4'd14));
 
+  always_comb begin
+    second_allowed = '0;
+    for (int j = 1; j < COPIES; j++) begin
+      second_allowed[j] = go && use_copy[j] && (remaining[13:1] != '0);
+    end
+  end
+
   // CASE SELECT
   // Case 0 takes one symbol from copy 0. Case j takes a second symbol from copy j when the
-  // first code is exactly as long as copy j's offset.
-  logic [COPIES-1:0]       match;
-  logic [COPIES-1:0]       take;
-  logic [COPIES-1:0][11:0] length_hot;
-  logic                    second;
-  logic [4:0]              shift;
-  logic [7:0]              second_symbol;
-  logic                    length_zero;
+  // first code is exactly as long as copy j's offset. Copies in use have distinct offsets, so
+  // at most one case j matches. Without go nothing moves (hold).
+  logic [COPIES-1:0] match;
+  logic [COPIES-1:0] take;
+  logic              hold;
+  logic              second;
 
   always_comb begin
-    match = '0;
-    for (int j = 1; j < COPIES; j++) begin
-      match[j] = go && use_copy[j] && (remaining[13:1] != '0) && match_raw[j];
-    end
-    take = '0;
-    take[0] = (match == '0);
-    for (int j = 1; j < COPIES; j++) begin
-      take[j] = match[j];
-      for (int h = 1; h < j; h++) begin
-        if (match[h]) begin
-          take[j] = 1'b0;
-        end
-      end
-    end
+    match   = second_allowed & match_raw;
+    take    = match;
+    take[0] = go && (match == '0);
   end
 
-  always_comb begin
-    length_hot    = length_raw;
-    length_hot[0] = go ? length_raw[0] : 12'd1;
-  end
+  assign hold   = !go;
+  assign second = (match != '0);
+
+  // LENGTH PICK
+  // First each case picks its candidates by its own code length, then the case is picked.
+  logic [COPIES-1:0][4:0]              case_amount;
+  logic [COPIES-1:0][7:0]              case_point;
+  logic [COPIES-1:0]                   case_cross;
+  logic [COPIES-1:0][8:0]              case_available;
+  logic [COPIES-1:0]                   case_valid;
+  logic [COPIES-1:0][COPIES-1:0][10:0] case_addr;
+  logic [COPIES-1:0][YBITS-1:0]        case_window;
 
   always_comb begin
-    second        = !take[0];
-    shift         = go ? length_sum[0] : 5'd0;
-    second_symbol = '0;
-    length_zero   = go && length_zero_raw[0];
-    for (int j = 1; j < COPIES; j++) begin
-      if (take[j]) begin
-        shift         = length_sum[j];
-        second_symbol = symbol[j];
-        length_zero   = length_zero || length_zero_raw[j];
-      end
-    end
-  end
-
-  // NEXT ADDRESSES
-  logic [7:0] next_point;
-
-  assign next_point = point - {3'b000, shift};
-
-  logic [COPIES-1:0][10:0] next_addr;
-
-  always_comb begin
-    for (int i = 0; i < COPIES; i++) begin
-      next_addr[i] = '0;
-      for (int c = 0; c < COPIES; c++) begin
-        for (int l = 0; l < 12; l++) begin
-          if (take[c] && length_hot[c][l]) begin
-            next_addr[i] = next_addr[i] | view[c][i][21-l -: 11];
+    for (int c = 0; c < COPIES; c++) begin
+      case_amount[c]    = '0;
+      case_point[c]     = '0;
+      case_cross[c]     = 1'b0;
+      case_available[c] = '0;
+      case_valid[c]     = 1'b0;
+      case_addr[c]      = '0;
+      case_window[c]    = '0;
+      for (int l = 0; l < 12; l++) begin
+        if (length_raw[c][l]) begin
+          case_amount[c]    = case_amount[c] | amount[c][l];
+          case_point[c]     = case_point[c] | point_cand[c][l];
+          case_cross[c]     = case_cross[c] | cross_cand[c][l];
+          case_available[c] = case_available[c] | available_cand[c][l];
+          case_valid[c]     = case_valid[c] | valid_cand[c][l];
+          case_window[c]    = case_window[c] | window_cand[c][l];
+          for (int i = 0; i < COPIES; i++) begin
+            case_addr[c][i] = case_addr[c][i] | addr_cand[c][i][l];
           end
         end
       end
     end
   end
 
-  // NEXT WINDOW
-  logic [YBITS-1:0] next_window;
-  logic signed [8:0] window_margin;
+  logic [4:0]               shift;
+  logic [7:0]               next_point;
+  logic                     next_cross;
+  logic [8:0]               next_available;
+  logic                     next_valid;
+  logic [COPIES-1:0][10:0]  next_addr;
+  logic [YBITS-1:0]         next_window;
+  logic [7:0]               second_symbol;
+  logic                     length_bad;
 
   always_comb begin
-    next_window = '0;
+    shift          = '0;
+    next_point     = hold ? point : '0;
+    next_cross     = 1'b0;
+    next_available = hold ? available_cand[0][0] : '0;
+    next_valid     = hold && valid_cand[0][0];
+    next_window    = hold ? window_cand[0][0] : '0;
+    second_symbol  = '0;
+    for (int i = 0; i < COPIES; i++) begin
+      next_addr[i] = hold ? addr_cand[0][i][0] : '0;
+    end
+    length_bad     = go && length_bad_raw[0];
     for (int c = 0; c < COPIES; c++) begin
-      for (int l = 0; l < 12; l++) begin
-        if (take[c] && length_hot[c][l]) begin
-          next_window = next_window | case_bits[c][YBITS+10-l -: YBITS];
+      if (take[c]) begin
+        shift          = shift | case_amount[c];
+        next_point     = next_point | case_point[c];
+        next_cross     = next_cross | case_cross[c];
+        next_available = next_available | case_available[c];
+        next_valid     = next_valid | case_valid[c];
+        next_window    = next_window | case_window[c];
+        for (int i = 0; i < COPIES; i++) begin
+          next_addr[i] = next_addr[i] | case_addr[c][i];
         end
       end
     end
+    for (int j = 1; j < COPIES; j++) begin
+      if (take[j]) begin
+        second_symbol = second_symbol | symbol[j];
+        length_bad    = length_bad | length_bad_raw[j];
+      end
+    end
   end
-
-  assign window_margin = reserve_available - 9'(shift);
 
   for (genvar i = 0; i < COPIES; i++) begin : g_table
     assign table_ce[i]  = (state == RUN) && ((i == 0) || dual);
@@ -312,8 +371,16 @@ module zdec_huf_decoder
   logic         row_full;
   logic         push;
   logic         flush_row;
+  logic [3:0]   fill_one;
+  logic [3:0]   fill_two;
+  logic [13:0]  remaining_one;
+  logic [13:0]  remaining_two;
 
-  assign second_index = {1'b0, row_fill} + 5'd1;
+  assign second_index  = {1'b0, row_fill} + 5'd1;
+  assign fill_one      = row_fill + 4'd1;
+  assign fill_two      = row_fill + 4'd2;
+  assign remaining_one = remaining - 14'd1;
+  assign remaining_two = remaining - 14'd2;
 
   always_comb begin
     for (int b = 0; b < 16; b++) begin
@@ -395,21 +462,22 @@ module zdec_huf_decoder
 
         RUN: begin
           addr_valid   <= window_valid;
-          window_valid <= (window_margin >= 9'(YBITS - 1));
+          window_valid <= next_valid;
           if (load_now) begin
             loaded[load_slot] <= 1'b1;
           end
-          if (go && (point[7] != next_point[7])) begin
+          if (next_cross) begin
             loaded[point[7]] <= 1'b0;
           end
-          if (go && length_zero) begin
+          if (length_bad) begin
             error <= 1'b1;
           end
+          // The count still lacks the last shift, which is in reserve_shift.
           if (remaining == '0) begin
             state        <= FINISH;
             addr_valid   <= 1'b0;
             window_valid <= 1'b0;
-            if (bits_left != '0) begin
+            if (bits_left != 18'(reserve_shift)) begin
               error <= 1'b1;
             end
           end
@@ -427,7 +495,7 @@ module zdec_huf_decoder
       endcase
 
       if (go) begin
-        row_fill <= row_fill + (second ? 4'd2 : 4'd1);
+        row_fill <= second ? fill_two : fill_one;
       end else if (flush_row) begin
         row_fill <= '0;
       end
@@ -452,7 +520,14 @@ module zdec_huf_decoder
     if (state == PREP) begin
       bits_left <= {1'b0, size_reg - 14'd1, 3'b000};
       for (int c = 0; c < COPIES; c++) begin
-        use_copy[c] <= (offset[c] != '0);
+        use_copy[c]    <= (offset[c] != '0);
+        offset_high[c] <= 3'(4'b0001 << offset[c][3:2]);
+        offset_low[c]  <= 4'b0001 << offset[c][1:0];
+        for (int h = 1; h < c; h++) begin
+          if (offset[h] == offset[c]) begin
+            use_copy[c] <= 1'b0;
+          end
+        end
         for (int i = c; i < COPIES; i++) begin
           view_shift[c][i] <= {1'b0, offset[c]} + {1'b0, offset[i]};
         end
@@ -470,23 +545,23 @@ module zdec_huf_decoder
     end
 
     if (state == RUN) begin
+      point             <= next_point;
       window            <= next_window;
       reserve           <= rotate[8][255 -: RBITS];
       reserve_shift     <= shift;
-      reserve_available <= {1'b0, available} - {4'b0000, shift};
+      reserve_available <= next_available;
+      bits_left         <= bits_left - 18'(reserve_shift);
     end else begin
       reserve_shift     <= '0;
       reserve_available <= -9'sd1;
     end
 
     if (go) begin
-      point     <= next_point;
-      bits_left <= bits_left - 18'(shift);
-      remaining <= remaining - (second ? 14'd2 : 14'd1);
+      remaining <= second ? remaining_two : remaining_one;
     end
 
     for (int i = 0; i < COPIES; i++) begin
-      entry_hot[i] <= 8'b0000_0001 << next_addr[i][2:0];
+      entry_sel[i] <= next_addr[i][2:0];
     end
 
     if (go || flush_row) begin

@@ -56,6 +56,11 @@ module zdec_literals (
   logic [127:0] fill_entries;
   logic        swap;
   logic        active_bank;
+  logic        next_active;
+  logic        next_dual;
+
+  assign next_active = swap ? !active_bank : active_bank;
+  assign next_dual   = lit_start ? huffman1 : dual_mode;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -63,20 +68,32 @@ module zdec_literals (
       swap        <= 1'b0;
       active_bank <= 1'b0;
     end else begin
-      fill_we <= huf_fill_we;
-      swap    <= huf_swap;
-      if (swap) begin
-        active_bank <= !active_bank;
-      end
+      fill_we     <= huf_fill_we;
+      swap        <= huf_swap;
+      active_bank <= next_active;
+    end
+  end
+
+  // Table entries keep the symbol and give the code length as one-hot length / 4 at [14:12]
+  // and length % 4 at [3:0], with [15] set for a length of 0 or above 11. The decoders then
+  // need no length decode after the table read.
+  logic [7:0][3:0]  fill_length;
+  logic [127:0]     fill_coded;
+
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      fill_length[k]           = huf_fill_data[12*k +: 4];
+      fill_coded[16*k +: 4]    = 4'b0001 << fill_length[k][1:0];
+      fill_coded[16*k+4 +: 8]  = huf_fill_data[12*k+4 +: 8];
+      fill_coded[16*k+12 +: 3] = 3'(4'b0001 << fill_length[k][3:2]);
+      fill_coded[16*k+15]      = (fill_length[k] == 4'd0) || (fill_length[k] > 4'd11);
     end
   end
 
   always_ff @(posedge clk) begin
     if (huf_fill_we) begin
-      fill_row <= huf_fill_row;
-      for (int k = 0; k < 8; k++) begin
-        fill_entries[16*k +: 16] <= {4'h0, huf_fill_data[12*k +: 12]};
-      end
+      fill_row     <= huf_fill_row;
+      fill_entries <= fill_coded;
     end
   end
 
@@ -178,24 +195,52 @@ module zdec_literals (
   // TABLES
   // Copy k has an active and a shadow macro. The active one is read at the address of
   // decoder k, or of decoder 0 in one-stream mode; the shadow one takes the fill rows.
+  // Each macro has its own one-hot source select, registered ahead of the mode and bank
+  // registers, so that the late table address passes a single AND-OR level.
   for (genvar k = 0; k < 4; k++) begin : g_copy
-    logic              read_ce;
-    logic [7:0]        read_row;
     logic [1:0][127:0] rdata;
 
-    assign read_ce  = dual_mode ? dual_ce[k] : own_ce[k];
-    assign read_row = dual_mode ? dual_row[k] : own_row[k];
-
     for (genvar b = 0; b < 2; b++) begin : g_bank
-      logic is_active;
+      logic read_dual;                 // one-stream address of decoder 0
+      logic read_own;                  // address of decoder k
+      logic write_fill;                // shadow bank takes the fill rows
 
-      assign is_active = (active_bank == 1'(b));
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          write_fill <= (b != 0);
+        end else begin
+          write_fill <= (next_active != 1'(b));
+        end
+      end
+
+      // Decoder 0 reads copy 0 at the same address in both modes.
+      if (k == 0) begin : g_first
+        assign read_dual = 1'b0;
+
+        always_ff @(posedge clk) begin
+          if (!rst_n) begin
+            read_own <= (b == 0);
+          end else begin
+            read_own <= (next_active == 1'(b));
+          end
+        end
+      end else begin : g_other
+        always_ff @(posedge clk) begin
+          if (!rst_n) begin
+            read_dual <= 1'b0;
+            read_own  <= (b == 0);
+          end else begin
+            read_dual <= (next_active == 1'(b)) && next_dual;
+            read_own  <= (next_active == 1'(b)) && !next_dual;
+          end
+        end
+      end
 
       zdec_sram_256x128 u_table (
         .clk   (clk),
-        .ce    (is_active ? read_ce : fill_we),
-        .we    (!is_active && fill_we),
-        .addr  (is_active ? read_row : fill_row),
+        .ce    ((read_dual && dual_ce[k]) || (read_own && own_ce[k]) || (write_fill && fill_we)),
+        .we    (write_fill && fill_we),
+        .addr  (({8{read_dual}} & dual_row[k]) | ({8{read_own}} & own_row[k]) | ({8{write_fill}} & fill_row)),
         .wdata (fill_entries),
         .rdata (rdata[b])
       );
