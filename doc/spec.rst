@@ -126,8 +126,8 @@ The checks below are made in this order, and the first that applies sets the sta
    header or RLE symbol past the block's end, an RLE symbol above the largest code, bytes left over
    after a section of zero sequences, or a sequence bitstream that is empty or has no end mark in
    its last byte give CORRUPT.
-6. Decoding faults give CORRUPT. A Huffman stream with no end mark, a table entry of length 0 or
-   longer than the bits left, or a stream that does not end exactly on its first bit after its
+6. Decoding faults give CORRUPT. A Huffman stream with no end mark, a table entry of length 0, above
+   11 or longer than the bits left, or a stream that does not end exactly on its first bit after its
    literal count is found in stage L, before any output, so the record writes nothing. The
    other faults are flagged on a sequence, listed below. The record stops at the first flagged
    sequence. Bytes of earlier sequences are written. The flagged sequence writes nothing, not even
@@ -268,8 +268,10 @@ The Huffman table has 2,048 entries and is indexed by the next 11 bits of the st
 longest code is shorter than 11 bits repeats each entry ``2^(11 - maxbits)`` times. An FSE entry is
 32 bits: symbol [7:0], number of bits [11:8], baseline of the next state [27:12], and zero in
 [31:28]. The literal-length and match-length tables hold 512 entries (table log at most 9) and the
-offset table 256 (table log at most 8). The engine widens each entry to its table's width as it
-writes it.
+offset table 256 (table log at most 8). The engine recodes each entry to its table's width as it
+writes it. A Huffman entry is stored in 16 bits with its code length as two one-hot fields (length
+divided by 4, and length modulo 4) and a flag for a length of 0 or above 11, so that the decoder
+needs no decode of the length after the table read.
 
 Parameters
 ~~~~~~~~~~

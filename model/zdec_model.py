@@ -530,7 +530,7 @@ def _huffman_stream(data, count, table):
     lengths = []
     for _ in range(count):
         symbol, length = table[stream.peek(HUF_INDEX_BITS)]
-        if length == 0 or length > stream.position:
+        if length == 0 or length > HUF_INDEX_BITS or length > stream.position:
             raise Corrupt()
         stream.position -= length
         symbols.append(symbol)
