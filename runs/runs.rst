@@ -52,5 +52,16 @@ one level (the top's count leaves out the four engines). A dash means the stage 
      - -
      - 83,146
      - 294,999
+   * - place-3
+     - zdec_engine
+     - d4045c8 (literal path), 42547f5 (rest)
+     - placement
+     - +18
+     - 0.00
+     - -
+     - -
+     - -
+     - 86,209
+     - 37,493
 
-The records are in this folder: ``place-2.rst``.
+The records are in this folder: ``place-2.rst``, ``place-3.rst``.
