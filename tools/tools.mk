@@ -23,3 +23,11 @@ endef
 define run_picture
 	$(1) QT_QPA_PLATFORM=offscreen openroad -exit -no_init $(2) > $(3) 2>&1 || (tail -20 $(3); false)
 endef
+
+# EQUIVALENCE
+# $(call run_equivalence,top,folder,netlist,stages,clocks,resets,libraries,black boxes,sources)
+define run_equivalence
+	THREADS=$(THREADS) tools/equiv.sh $(1) $(2) $(3) $(4) "$(5)" "$(6)" "$(7)" "$(8)" $(9) > $(2).log 2>&1 \
+	    || (tail -20 $(2).log; false)
+	tail -3 $(2).log
+endef
