@@ -9,15 +9,22 @@ design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(op
 ENGINE_RTL ?= $(call design_files,zdec_engine)
 TOP_RTL ?= $(call design_files,zdec_top)
 
-.PHONY: all synth floorplan scan place abstract pictures check-floorplan early clean FORCE
-all: place abstract pictures check-floorplan
+.PHONY: all synth floorplan scan place cts route final views abstract pictures check-floorplan early equiv ci-flow clean FORCE
+all: views pictures check-floorplan
 
 synth: $(ENGINE)/1_synth.v $(TOP)/1_synth.v
 floorplan: $(ENGINE)/2_floorplan.odb $(TOP)/2_floorplan.odb
 scan: $(ENGINE)/3_scan.odb $(TOP)/3_scan.odb
 place: $(ENGINE)/4_place.odb $(TOP)/4_place.odb
-abstract: $(ENGINE)/abstract/zdec_engine.lef
-pictures: $(ENGINE)/4_place.png $(TOP)/4_place.png
+cts: $(ENGINE)/5_cts.odb $(TOP)/5_cts.odb
+route: $(ENGINE)/6_route.odb $(TOP)/6_route.odb
+final: $(ENGINE)/6_final.odb $(TOP)/6_final.odb
+abstract: $(ENGINE_VIEW).lef
+pictures: $(ENGINE)/6_final.png $(TOP)/6_final.png
+
+# Hand-off views of each level: GDS, netlist, parasitics and constraints, and the
+# engine's abstract and timing views.
+views: $(ENGINE)/6_final.gds $(TOP)/6_final.gds $(ENGINE_VIEW).lef
 
 # CONTENT KEYS
 # A stage reruns when the content of its inputs changes, not their dates. Each key is a
@@ -30,25 +37,29 @@ endef
 
 SYNTH_FILES = tools/synth.tcl flow/settings.mk tools/tools.mk
 LAYOUT_FILES = flow/setup.tcl $(wildcard tools/hooks/*.tcl)
+CELL_LAYOUTS = $(foreach flavour,$(FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
 
 # VIEWS
 SLOW_LIBS = $(call std_libs,SS)
+FAST_LIBS = $(call std_libs,FF)
 ENGINE_MACRO_LIBS = $(foreach macro,$(ENGINE_MACROS),$(LIB_DIR)/$(macro).lib)
 TOP_MACRO_LIBS = $(foreach macro,$(TOP_MACROS),$(LIB_DIR)/$(macro).lib)
 ENGINE_VIEW = $(ENGINE)/abstract/zdec_engine
 SYNTH_DONT_USE = SDF* $(DONT_USE)
 
+ENGINE_LEFS = $(STD_LEFS) $(foreach macro,$(ENGINE_MACROS),$(LEF_DIR)/$(macro).lef)
 ENGINE_ENV = DESIGN=zdec_engine LEVEL=engine RESULTS_DIR=$(ENGINE) PLATFORM_DIR=$(PLATFORM_DIR) \
-    NETLIST=$(ENGINE)/1_synth.v FLOW_SDC=constraints/zdec_engine.func.sdc \
-    LEF_FILES="$(STD_LEFS) $(foreach macro,$(ENGINE_MACROS),$(LEF_DIR)/$(macro).lef)" \
+    NETLIST=$(ENGINE)/1_synth.v FLOW_SDC=constraints/zdec_engine.func.sdc LEF_FILES="$(ENGINE_LEFS)" \
     LIB_FILES="$(SLOW_LIBS) $(ENGINE_MACRO_LIBS)" DONT_USE="$(DONT_USE)" \
     SCAN_CHAINS="clk {0 1 2 3}" PORT_BUFFER=$(PORT_BUFFER) PLACE_DENSITY=0.70
+ENGINE_CLOCKED_ENV = $(ENGINE_ENV) FAST_LIB_FILES="$(FAST_LIBS) $(ENGINE_MACRO_LIBS)" HOLD_MARGIN=$(HOLD_MARGIN)
 
+TOP_LEFS = $(STD_LEFS) $(foreach macro,$(TOP_MACROS),$(LEF_DIR)/$(macro).lef) $(ENGINE_VIEW).lef
 TOP_ENV = DESIGN=zdec_top LEVEL=top RESULTS_DIR=$(TOP) PLATFORM_DIR=$(PLATFORM_DIR) \
-    NETLIST=$(TOP)/1_synth.v FLOW_SDC=constraints/zdec_top.func.sdc \
-    LEF_FILES="$(STD_LEFS) $(foreach macro,$(TOP_MACROS),$(LEF_DIR)/$(macro).lef) $(ENGINE_VIEW).lef" \
+    NETLIST=$(TOP)/1_synth.v FLOW_SDC=constraints/zdec_top.func.sdc LEF_FILES="$(TOP_LEFS)" \
     LIB_FILES="$(SLOW_LIBS) $(ENGINE_VIEW)_SS.lib $(TOP_MACRO_LIBS)" DONT_USE="$(DONT_USE)" \
     SCAN_CHAINS="clk {16} reg_clk {17}" PORT_BUFFER=$(PORT_BUFFER) PLACE_DENSITY=0.60
+TOP_CLOCKED_ENV = $(TOP_ENV) FAST_LIB_FILES="$(FAST_LIBS) $(ENGINE_VIEW)_FF.lib $(TOP_MACRO_LIBS)" HOLD_MARGIN=$(HOLD_MARGIN)
 
 # ENGINE
 $(ENGINE)/1_synth.key: FORCE $(ENGINE_RTL) constraints/zdec_engine.func.sdc $(SYNTH_FILES)
@@ -75,12 +86,33 @@ $(ENGINE)/4_place.key: FORCE $(ENGINE)/3_scan.key flow/place.tcl flow/stitch.tcl
 $(ENGINE)/4_place.odb: $(ENGINE)/4_place.key | $(ENGINE)/3_scan.odb
 	$(call run_layout,$(ENGINE_ENV),flow/place.tcl,$(ENGINE)/4_place.log)
 
-# Each corner's view is written in a session of its own.
-$(ENGINE)/abstract.key: FORCE $(ENGINE)/4_place.key flow/abstract.tcl
+$(ENGINE)/5_cts.key: FORCE $(ENGINE)/4_place.key flow/cts.tcl
 	$(content_key)
 
-$(ENGINE_VIEW).lef: $(ENGINE)/abstract.key | $(ENGINE)/4_place.odb
-	$(call run_layout,$(ENGINE_ENV) LIB_FILES="$(call std_libs,FF) $(ENGINE_MACRO_LIBS)" CORNER=FF,flow/abstract.tcl,$(ENGINE)/abstract_FF.log)
+$(ENGINE)/5_cts.odb: $(ENGINE)/5_cts.key | $(ENGINE)/4_place.odb
+	$(call run_layout,$(ENGINE_CLOCKED_ENV),flow/cts.tcl,$(ENGINE)/5_cts.log)
+
+$(ENGINE)/6_route.key: FORCE $(ENGINE)/5_cts.key flow/route.tcl
+	$(content_key)
+
+$(ENGINE)/6_route.odb: $(ENGINE)/6_route.key | $(ENGINE)/5_cts.odb
+	$(call run_layout,$(ENGINE_CLOCKED_ENV),flow/route.tcl,$(ENGINE)/6_route.log)
+
+$(ENGINE)/6_final.key: FORCE $(ENGINE)/6_route.key flow/final.tcl
+	$(content_key)
+
+$(ENGINE)/6_final.odb: $(ENGINE)/6_final.key | $(ENGINE)/6_route.odb
+	$(call run_layout,$(ENGINE_CLOCKED_ENV),flow/final.tcl,$(ENGINE)/6_final.log)
+
+$(ENGINE)/6_final.gds: $(ENGINE)/6_final.odb flow/gds.py
+	$(call run_gds,$(ENGINE)/6_final.def,$(ENGINE_LEFS),$(CELL_LAYOUTS),$@,$(ENGINE)/gds.log)
+
+# Each corner's view is written in a session of its own, from the routed design.
+$(ENGINE)/abstract.key: FORCE $(ENGINE)/6_final.key flow/abstract.tcl
+	$(content_key)
+
+$(ENGINE_VIEW).lef: $(ENGINE)/abstract.key | $(ENGINE)/6_final.odb
+	$(call run_layout,$(ENGINE_ENV) LIB_FILES="$(FAST_LIBS) $(ENGINE_MACRO_LIBS)" CORNER=FF,flow/abstract.tcl,$(ENGINE)/abstract_FF.log)
 	$(call run_layout,$(ENGINE_ENV) LIB_FILES="$(call std_libs,TT) $(ENGINE_MACRO_LIBS)" CORNER=TT,flow/abstract.tcl,$(ENGINE)/abstract_TT.log)
 	$(call run_layout,$(ENGINE_ENV) CORNER=SS,flow/abstract.tcl,$(ENGINE)/abstract_SS.log)
 
@@ -110,12 +142,34 @@ $(TOP)/4_place.key: FORCE $(TOP)/3_scan.key flow/place.tcl flow/stitch.tcl
 $(TOP)/4_place.odb: $(TOP)/4_place.key | $(TOP)/3_scan.odb
 	$(call run_layout,$(TOP_ENV),flow/place.tcl,$(TOP)/4_place.log)
 
-# PICTURES
-$(ENGINE)/4_place.png: $(ENGINE)/4_place.odb flow/picture.tcl
-	$(call run_picture,LEF_FILES="$(STD_LEFS) $(foreach macro,$(ENGINE_MACROS),$(LEF_DIR)/$(macro).lef)" DEF=$(ENGINE)/4_place.def PICTURE=$@,flow/picture.tcl,$(ENGINE)/picture.log)
+$(TOP)/5_cts.key: FORCE $(TOP)/4_place.key flow/cts.tcl
+	$(content_key)
 
-$(TOP)/4_place.png: $(TOP)/4_place.odb flow/picture.tcl
-	$(call run_picture,LEF_FILES="$(STD_LEFS) $(foreach macro,$(TOP_MACROS),$(LEF_DIR)/$(macro).lef) $(ENGINE_VIEW).lef" DEF=$(TOP)/4_place.def PICTURE=$@,flow/picture.tcl,$(TOP)/picture.log)
+$(TOP)/5_cts.odb: $(TOP)/5_cts.key | $(TOP)/4_place.odb
+	$(call run_layout,$(TOP_CLOCKED_ENV),flow/cts.tcl,$(TOP)/5_cts.log)
+
+$(TOP)/6_route.key: FORCE $(TOP)/5_cts.key flow/route.tcl
+	$(content_key)
+
+$(TOP)/6_route.odb: $(TOP)/6_route.key | $(TOP)/5_cts.odb
+	$(call run_layout,$(TOP_CLOCKED_ENV),flow/route.tcl,$(TOP)/6_route.log)
+
+$(TOP)/6_final.key: FORCE $(TOP)/6_route.key flow/final.tcl
+	$(content_key)
+
+$(TOP)/6_final.odb: $(TOP)/6_final.key | $(TOP)/6_route.odb
+	$(call run_layout,$(TOP_CLOCKED_ENV),flow/final.tcl,$(TOP)/6_final.log)
+
+# The engine's routed GDS goes into the top's.
+$(TOP)/6_final.gds: $(TOP)/6_final.odb $(ENGINE)/6_final.gds flow/gds.py
+	$(call run_gds,$(TOP)/6_final.def,$(TOP_LEFS),$(CELL_LAYOUTS) $(ENGINE)/6_final.gds,$@,$(TOP)/gds.log)
+
+# PICTURES
+$(ENGINE)/%.png: $(ENGINE)/%.odb flow/picture.tcl
+	$(call run_picture,LEF_FILES="$(ENGINE_LEFS)" DEF=$(ENGINE)/$*.def PICTURE=$@,flow/picture.tcl,$(ENGINE)/picture.log)
+
+$(TOP)/%.png: $(TOP)/%.odb flow/picture.tcl
+	$(call run_picture,LEF_FILES="$(TOP_LEFS)" DEF=$(TOP)/$*.def PICTURE=$@,flow/picture.tcl,$(TOP)/picture.log)
 
 # CHECKS
 check-floorplan: $(ENGINE)/4_place.odb $(TOP)/4_place.odb
@@ -127,6 +181,24 @@ check-floorplan: $(ENGINE)/4_place.odb $(TOP)/4_place.odb
 early: $(ENGINE)/4_place.odb $(TOP)/4_place.odb
 	signoff run signoff/zdec_engine.toml -D build=$(BUILD) --early $(ENGINE)/4_place.def
 	signoff run signoff/zdec_top.toml -D build=$(BUILD) --early $(TOP)/4_place.def
+
+# The last netlist of each level against its RTL, with scan held off. The engine is a
+# black box at the top.
+equiv: $(ENGINE)/6_final.odb $(TOP)/6_final.odb
+	$(call run_equivalence,zdec_engine,$(ENGINE)/equiv,$(ENGINE)/6_final.v,$(ENGINE)/synth/stages,clk,rst_n,$(SLOW_LIBS) $(ENGINE_MACRO_LIBS),,$(ENGINE_RTL))
+	$(call run_equivalence,zdec_top,$(TOP)/equiv,$(TOP)/6_final.v,$(TOP)/synth/stages,clk reg_clk,rst_n reg_rst_n,$(SLOW_LIBS) $(TOP_MACRO_LIBS),zdec_engine,$(TOP_RTL))
+
+# CI: both levels at full size through routing, then the gates. Each step runs even when
+# one before it fails, and the target fails if any did.
+ci-flow:
+	@start=$$(date +%s); failed=0; \
+	$(MAKE) --no-print-directory final views || failed=1; \
+	python3 flow/check_flow.py --build $(BUILD) zdec_engine zdec_top || failed=1; \
+	$(MAKE) --no-print-directory check-floorplan || failed=1; \
+	$(MAKE) --no-print-directory equiv || failed=1; \
+	$(MAKE) --no-print-directory early || failed=1; \
+	echo "ci-flow: $$(( ($$(date +%s) - start) / 60 )) min, $$([ $$failed = 0 ] && echo pass || echo FAIL)"; \
+	exit $$failed
 
 clean:
 	rm -rf $(ENGINE) $(TOP)

@@ -3,14 +3,15 @@ source [file dirname [info script]]/setup.tcl
 # VIEWS
 # One corner per session, since a session with several corners gives every view the
 # slow clock-to-output. The constraints leave out the driving cells, which would
-# otherwise count into every arc.
+# otherwise count into every arc. Delays come from the routed design's extraction.
 set corner $::env(CORNER)
 set ::abstract_view 1
 read_views
-read_db $results/4_place.odb
+read_db $results/6_final.odb
+set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
-source $platform/setRC.tcl
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+read_spef $results/6_final.spef
 
 file mkdir $results/abstract
 write_timing_model -library_name ${design}_$corner $results/abstract/${design}_$corner.lib

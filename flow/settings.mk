@@ -28,3 +28,15 @@ PORT_BUFFER = BUFx4_ASAP7_75t_R
 # LEVELS
 ENGINE_MACROS = fakeram_256x128 fakeram_256x64 fakeram7_256x34
 TOP_MACROS = fakeram7_256x256
+
+# CLOCK TREE AND REPAIR
+# Hold margin in ps at both corners, for the routed wires and for flat timing across the
+# levels, which reads a block's hold a few picoseconds worse than the block alone.
+HOLD_MARGIN = 10
+
+# GDS
+# $(call run_gds,def,lefs,cell layouts,gds,log)
+define run_gds
+	klayout -zz -r flow/gds.py -rd design_def=$(1) -rd lef_files="$(abspath $(2))" -rd cell_layouts="$(3)" \
+	    -rd technology_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd output=$(4) > $(5) 2>&1 || (tail -20 $(5); false)
+endef

@@ -11,12 +11,24 @@ proc run_hook {name} {
     }
 }
 
+# From the clock tree on, a stage times the slow and the fast corner together, so that
+# hold is repaired where sign-off checks it.
 proc read_views {} {
     foreach lef $::env(LEF_FILES) {
         read_lef $lef
     }
-    foreach lib $::env(LIB_FILES) {
-        read_liberty $lib
+    if {[info exists ::env(FAST_LIB_FILES)]} {
+        define_corners slow fast
+        foreach lib $::env(LIB_FILES) {
+            read_liberty -corner slow $lib
+        }
+        foreach lib $::env(FAST_LIB_FILES) {
+            read_liberty -corner fast $lib
+        }
+    } else {
+        foreach lib $::env(LIB_FILES) {
+            read_liberty $lib
+        }
     }
     set_dont_use $::env(DONT_USE)
 }
@@ -29,6 +41,20 @@ proc load_stage {name} {
     read_sdc $::env(FLOW_SDC)
     free_scan_enable
     source $::platform/setRC.tcl
+}
+
+# Behind the tree the constraints are read again with the tree marked built, so that the
+# port budgets count from the registers' mean clock arrival.
+proc load_clocked_stage {name} {
+    read_views
+    read_db $::results/$name.odb
+    source $::platform/setRC.tcl
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+    set ::clock_tree_built 1
+    read_sdc $::env(FLOW_SDC)
+    set_propagated_clock [all_clocks]
+    free_scan_enable
 }
 
 proc save_stage {name} {

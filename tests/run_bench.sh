@@ -2,7 +2,7 @@
 set -u
 cd "$(dirname "$0")/.."
 
-# arguments: [verilator|poppy|both] [test name ...]
+# arguments: [two-state|four-state|both] [test name ...]
 simulator=${1:-both}
 shift || true
 # FILELIST replaces the file list, PLUSARGS adds plusargs to every run, BENCH_OUT moves the build folder
@@ -47,40 +47,37 @@ check() {
   fi
 }
 
-if [ "$simulator" = verilator ] || [ "$simulator" = both ]; then
-  mkdir -p $out/verilator
-  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
-    --x-initial unique --x-assign unique -j 2 --build-jobs 2 \
-    --top-module zdec_tb -f "$filelist" --Mdir $out/verilator/obj -o zdec_tb \
-    > $out/verilator/build.log 2>&1 || { echo "verilator build failed: $out/verilator/build.log"; exit 1; }
+if [ "$simulator" = two-state ] || [ "$simulator" = both ]; then
+  mkdir -p $out/two-state
+  tools/simulate.sh two-state-build $out/two-state "$filelist" zdec_tb \
+    > $out/two-state/build.log 2>&1 || { echo "two-state build failed: $out/two-state/build.log"; exit 1; }
   seed=1
   for run in "${runs[@]}"; do
     label=$(echo "$run" | sed 's/+//g; s/ /,/g')
-    log=$out/verilator/$label.log
+    log=$out/two-state/$label.log
     start=$(date +%s.%N)
-    # shellcheck disable=SC2086
     # reset_min starts from random register contents, as the four-state simulator starts from unknowns
-    start_state=""
-    case "$run" in *reset_min*) start_state="+verilator+rand+reset+2 +verilator+seed+$seed" ;; esac
-    $out/verilator/obj/zdec_tb $start_state $run $extra $period > "$log" 2>&1
+    start_seed=0
+    case "$run" in *reset_min*) start_seed=$seed ;; esac
+    # shellcheck disable=SC2086
+    tools/simulate.sh two-state-run $out/two-state zdec_tb $start_seed $run $extra $period > "$log" 2>&1
     seconds=$(printf '%.1f' "$(echo "$(date +%s.%N) - $start" | bc)")
-    check "$log" "$label" "$seconds" verilator
+    check "$log" "$label" "$seconds" two-state
     seed=$((seed + 1))
   done
 fi
 
-if [ "$simulator" = poppy ] || [ "$simulator" = both ]; then
-  mkdir -p $out/poppy
+if [ "$simulator" = four-state ] || [ "$simulator" = both ]; then
+  mkdir -p $out/four-state
   seed=1
   for run in "${runs[@]}"; do
     label=$(echo "$run" | sed 's/+//g; s/ /,/g')
-    log=$out/poppy/$label.log
+    log=$out/four-state/$label.log
     start=$(date +%s.%N)
     # shellcheck disable=SC2086
-    poppy sim -f "$filelist" --top zdec_tb --seed $seed --timescale 1ns/1ps --threads 2 --build-threads 2 \
-      --cache $out/poppy/cache $run $extra $period > "$log" 2>&1
+    tools/simulate.sh four-state "$filelist" zdec_tb $seed $out/four-state/cache $run $extra $period > "$log" 2>&1
     seconds=$(printf '%.1f' "$(echo "$(date +%s.%N) - $start" | bc)")
-    check "$log" "$label" "$seconds" poppy
+    check "$log" "$label" "$seconds" four-state
     seed=$((seed + 1))
   done
 fi

@@ -103,9 +103,9 @@ puts "engine floorplan: core [format %.2f $core_width] x [format %.2f $core_heig
 # west), with the unit's logic in the channel between the pin edges.
 proc place_pair {names x y width} {
     lassign $names first second
-    place_macro -macro_name $first -location [list [snap $x $::site_width] [snap $y $::row_height]] -orientation MY -exact
+    place_macro -macro_name $first -location [list [snap $x $::site_width] [snap $y $::row_height]] -orientation MY
     set right [expr {$x + $width + $::channel}]
-    place_macro -macro_name $second -location [list [snap $right $::site_width] [snap $y $::row_height]] -orientation R0 -exact
+    place_macro -macro_name $second -location [list [snap $right $::site_width] [snap $y $::row_height]] -orientation R0
 }
 
 set left $margin

@@ -71,7 +71,7 @@ foreach {name x y orient} [list \
         u_engine1 $margin $upper MY \
         u_engine2 $east $bottom R0 \
         u_engine3 $east $upper R0] {
-    place_macro -macro_name $name -location [list [snap $x $site_width] [snap $y $row_height]] -orientation $orient -exact
+    place_macro -macro_name $name -location [list [snap $x $site_width] [snap $y $row_height]] -orientation $orient
 }
 
 # BANK COLUMNS
@@ -103,11 +103,16 @@ foreach {orient step} [list MY [expr {$bank_width + $crossbar + $spare / 2.0}] R
     set column_x [expr {$column_x + $step}]
 }
 
-# Rows of banks from the band upward. A bank that would meet the keep-out moves above it,
-# which splits the west column three and one.
+# Rows of banks spread evenly over the height of the partition columns. Over a bank only
+# M6 runs east-west, so the buses that cross the spine to the far partitions need the
+# channels between the rows; packed rows overflowed the crossbar channel's mouths where
+# those buses meet it. A bank that would meet the keep-out moves above it, which splits
+# the west column three and one.
+set column_top [expr {$upper + $partition_height}]
+set row_gap [expr {($column_top - $bottom - 2 * $bank_gap - 4 * $bank_height) / 3.0}]
 set slots {}
 for {set row 0} {$row < 4} {incr row} {
-    lappend slots [expr {$bottom + $bank_gap + $row * ($bank_height + $bank_gap)}]
+    lappend slots [expr {$bottom + $bank_gap + $row * ($bank_height + $row_gap)}]
 }
 set banks [concat $content $context]
 for {set column 0} {$column < 4} {incr column} {
@@ -121,7 +126,7 @@ for {set column 0} {$column < 4} {incr column} {
             $y + $bank_height > [lindex $keepout_box 1] && $y < [lindex $keepout_box 3]} {
             set y [expr {[lindex $keepout_box 3] + 2 * $bank_gap}]
         }
-        place_macro -macro_name $name -location [list [snap $x $site_width] [snap $y $row_height]] -orientation $orient -exact
+        place_macro -macro_name $name -location [list [snap $x $site_width] [snap $y $row_height]] -orientation $orient
     }
 }
 

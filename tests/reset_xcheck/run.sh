@@ -21,8 +21,7 @@ failures=0
 for bench in zdec_xcheck_top zdec_xcheck_engine; do
   log=$out/$bench.log
   start=$(date +%s)
-  timeout "$limit" poppy sim -f "$filelist" --top $bench --seed 1 --timescale 1ns/1ps \
-    --threads 2 --build-threads 2 --cache "$out/cache" > "$log" 2>&1
+  timeout "$limit" tools/simulate.sh four-state "$filelist" $bench 1 "$out/cache" > "$log" 2>&1
   status=$?
   seconds=$(( $(date +%s) - start ))
   grep -E '^(UNKNOWN|STUCK) ' "$log"

@@ -1,0 +1,119 @@
+source [file dirname [info script]]/setup.tcl
+load_stage 4_place
+
+set block [ord::get_db_block]
+
+# CLOCK WIRES
+# The tree is routed on M4 to M6, and M5's resistance is well under the platform's
+# estimate for clock wires.
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+# SRAM CLOCK PINS
+# The tree builder gives macros a tree of their own, which reaches the SRAMs well before
+# the registers that they exchange data with. Each SRAM clock pin is taken off before the
+# tree and gets a leaf buffer of its own after it, a copy of the nearest register's leaf
+# buffer on the same input net, so that it is clocked with that register. Joined to the
+# leaf net itself, the SRAM came about 40 ps late with a slow edge.
+proc is_register {iterm} {
+    set master [[$iterm getInst] getMaster]
+    expr {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK"
+        && [regexp {^(SDFH|DFFH)} [$master getName]]}
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+set detached {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] || ![string match fakeram* [$master getName]]} continue
+    set pin [$inst findITerm clk]
+    set net [$pin getNet]
+    set registers [lmap iterm [$net getITerms] {
+        if {![is_register $iterm]} continue
+        set iterm
+    }]
+    if {[llength $registers] == 0} {
+        puts "cts: [$inst getName] stays on [$net getName], which clocks no register"
+        continue
+    }
+    $pin disconnect
+    lappend detached [list $pin $registers]
+}
+puts "cts: [llength $detached] SRAM clock pins taken off the tree"
+
+# TREE
+set tree_options {}
+run_hook cts_tree
+clock_tree_synthesis -apply_ndr none {*}$tree_options
+
+# SRAMS ONTO THE LEAVES
+foreach entry $detached {
+    lassign $entry pin registers
+    lassign [$pin getAvgXY] found x y
+    set nearest ""
+    set best 1e30
+    foreach register $registers {
+        lassign [[$register getInst] getLocation] rx ry
+        set distance [expr {abs($rx - $x) + abs($ry - $y)}]
+        if {$distance < $best} {
+            set best $distance
+            set nearest $register
+        }
+    }
+    set leaf_net [$nearest getNet]
+    set leaf [net_driver $leaf_net]
+    set input [$leaf findITerm A]
+    if {$input eq "NULL"} {
+        $pin connect $leaf_net
+        continue
+    }
+    set name [string map {/ _ . _ [ _ ] _} [[$pin getInst] getName]]_clock
+    set buffer [odb::dbInst_create $block [$leaf getMaster] $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [$input getNet]
+    [$buffer findITerm Y] connect $net
+    $pin connect $net
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+}
+global_connect
+detailed_placement
+
+# TIMING BEHIND THE TREE
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+free_scan_enable
+estimate_parasitics -placement
+run_hook cts
+
+report_clock_skew > $results/5_cts_skew.rpt
+report_clock_skew -hold >> $results/5_cts_skew.rpt
+
+# REPAIR
+# Hold is repaired at both corners with a margin for the routed wires and for flat timing
+# across the levels, which reads block hold a few picoseconds worse.
+repair_design
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+check_placement
+
+# REPORTS
+estimate_parasitics -placement
+report_worst_slack -max > $results/5_cts_slack.rpt
+report_tns >> $results/5_cts_slack.rpt
+report_worst_slack -min >> $results/5_cts_slack.rpt
+report_checks -path_delay max -format full_clock_expanded >> $results/5_cts_slack.rpt
+report_checks -path_delay min -format full_clock_expanded >> $results/5_cts_slack.rpt
+report_design_area >> $results/5_cts_slack.rpt
+save_stage 5_cts
