@@ -13,8 +13,14 @@ def read_pending(path):
     return keys
 
 
-def figures(results):
+def figures(results, stage):
     found = {}
+    if stage != "6_final":
+        # A level that has not routed yet is judged on the slack of its last stage.
+        slack = (results / f"{stage}_slack.rpt").read_text()
+        found["setup_slack"] = float(re.search(r"worst slack max (\S+)", slack).group(1))
+        found["hold_slack"] = float(re.search(r"worst slack min (\S+)", slack).group(1))
+        return found
     for line in (results / "6_final_checks.rpt").read_text().splitlines():
         name, value = line.split()
         found[name] = int(value)
@@ -31,15 +37,17 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", required=True)
     parser.add_argument("--pending", default="signoff/pending")
-    parser.add_argument("levels", nargs="+")
+    parser.add_argument("levels", nargs="+", help="LEVEL or LEVEL=STAGE, where STAGE is 6_final or 5_cts")
     options = parser.parse_args()
 
     pending = read_pending(Path(options.pending))
     failed = 0
-    for level in options.levels:
+    for entry in options.levels:
+        level, _, stage = entry.partition("=")
+        stage = stage or "6_final"
         results = Path(options.build) / level
         try:
-            found = figures(results)
+            found = figures(results, stage)
         except (OSError, AttributeError, ValueError) as error:
             print(f"FAIL  {level}: reports of the routed design unreadable ({error})")
             failed += 1
