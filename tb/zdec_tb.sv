@@ -522,6 +522,7 @@ module zdec_tb;
         for (int w = 0; w < 512; w++) begin
           bad |= u_mem.rd_error[16'(image[20:5] + 16'(w))];
         end
+        u_mem.note_image(image);
         dict_valid[data[2:0]] = !bad;
         load_errors += int'(bad);
         loads_pending = 1;
@@ -631,6 +632,7 @@ module zdec_tb;
         tag_accepted[tag] = 1;
         accepted++;
         u_mem.forget_region(desc_data[96:57], int'(desc_data[110:97]));
+        u_mem.note_record(desc_data[39:0], desc_data[53:40]);
         void'(desc_queue.pop_front());
       end
     end

@@ -50,6 +50,7 @@ module zdec_tb_axi_mem (
   bit           rd_error [WORDS];
   bit           wr_error [WORDS];
   logic [31:0]  answered [WORDS];    // bytes whose write burst has had its response
+  bit           read_end [WORDS];    // last word of a record or image that may be fetched
   longint       answer_cycle [WORDS];
 
   // SETTINGS
@@ -145,6 +146,7 @@ module zdec_tb_axi_mem (
       wr_error[i] = 0;
       answered[i] = '0;
       answer_cycle[i] = 0;
+      read_end[i] = 0;
     end
     $readmemh({dir, "/mem.hex"}, mem);
     $readmemh({dir, "/expmem.hex"}, expected);
@@ -199,6 +201,20 @@ module zdec_tb_axi_mem (
     for (int unsigned a = int'(address[20:0]); a < int'(address[20:0]) + bytes && a < WORDS * 32; a++) begin
       answered[a / 32][a % 32] = 1'b0;
     end
+  endfunction
+
+  // FETCH ENDS
+  // A fetch is split only at 512-byte boundaries and after 16 beats, so any other burst end must be
+  // the last word of a record or of a dictionary image.
+  function automatic void note_record(logic [39:0] address, logic [13:0] length);
+    if (length != 14'd0) begin
+      automatic logic [39:0] last = address + 40'(length) - 40'd1;
+      read_end[last[20:5]] = 1;
+    end
+  endfunction
+
+  function automatic void note_image(logic [39:0] address);
+    read_end[16'(address[20:5] + 16'd511)] = 1;
   endfunction
 
   // Bytes of [address, address + bytes) not answered before the given cycle, and bytes unlike the expected memory.
@@ -393,6 +409,10 @@ module zdec_tb_axi_mem (
           fail($sformatf("read ID %0d, only 0 to %0d are used", arid, READ_IDS - 1));
         end
         if (burst_legal("AR", araddr, arlen, arsize, arburst)) begin
+          if ({1'b0, araddr[8:5]} + arlen[4:0] != 5'd15 && !read_end[16'(araddr[20:5] + 16'(arlen))]) begin
+            fail($sformatf("AR address %010h length %0d (ID %0d) ends before a 512-byte boundary inside a fetch",
+                           araddr, arlen + 1, arid));
+          end
           read_queue.push_back({40'(cycle + longint'(pick(r_latency_min, r_latency_max))), arid, arlen[3:0],
                                 araddr[20:5]});
         end
@@ -464,6 +484,9 @@ module zdec_tb_axi_mem (
         activity++;
         if (awid > 4'(WRITE_IDS - 1)) begin
           fail($sformatf("write ID %0d, only 0 to %0d are used", awid, WRITE_IDS - 1));
+        end
+        if (awlen > 8'd3) begin
+          fail($sformatf("AW length %0d beats, more than 4", awlen + 1));
         end
         if (burst_legal("AW", awaddr, awlen, awsize, awburst)) begin
           aw_queue.push_back({awid, awlen[3:0], awaddr[20:5]});

@@ -41,6 +41,7 @@ REG_COUNT_LOAD_ERROR = 0x060
 REG_PERF_BYTES = 0x080
 REG_PERF_MRD_MAX = 0x084
 REG_PERF_FILL_MAX = 0x088
+REG_PERF_CLEAR = 0x08C
 ID_VALUE = 0x5A440100
 CONFIG_VALUE = 8 | (4 << 8) | (8 << 12)
 
@@ -138,7 +139,8 @@ class VectorSet:
         self.image_next = IMAGE_BASE
         self.slots = [None] * 8          # loaded dictionary state per bank, in op order
         self.slot_source = [None] * 8    # Dict whose file matches the bank, for zstd
-        self.counts = [0] * 8
+        self.counts = [0] * 8            # since the last clear, as the COUNT registers hold them
+        self.totals = [0] * 8
         self.load_errors = 0
         self.tag = 0
 
@@ -271,11 +273,23 @@ class VectorSet:
                 self.name, tag, model.STATUS_NAMES[status], model.STATUS_NAMES[expect]))
         self.completions[tag] = (status, len(output))
         self.counts[status] += 1
+        self.totals[status] += 1
         self.regions.append((region, capacity, out_address, output))
         descriptor = (address | (length << 40) | (slot << 54) | (out_address << 57)
                       | (capacity << 97) | (tag << 111))
         self.ops.append((OP_SUBMIT << 152) | descriptor)
         return tag
+
+    def clear_counters(self):
+        """Clear the COUNT and PERF registers and check that they read 0 before any completion."""
+        self.write(REG_PERF_CLEAR, 1)
+        self.counts = [0] * 8
+        self.load_errors = 0
+        self.wait(20)
+        for status in range(8):
+            self.check_register(REG_COUNT_BASE + 4 * status, 0)
+        for address in (REG_COUNT_LOAD_ERROR, REG_PERF_BYTES, REG_PERF_MRD_MAX, REG_PERF_FILL_MAX):
+            self.check_register(address, 0)
 
     def finish(self):
         """Drain, then check the completion counters."""
@@ -325,7 +339,7 @@ class VectorSet:
                     handle.write("%08x\n" % word)
                 handle.write("ffffffff\n")
         summary = ", ".join("%s %d" % (model.STATUS_NAMES[s], n)
-                            for s, n in enumerate(self.counts) if n)
+                            for s, n in enumerate(self.totals) if n)
         print("%-9s %4d records (%s)" % (self.name, len(self.completions), summary))
 
 
@@ -572,6 +586,17 @@ def build_directed(dicts, check):
     section = enc.sequences_section(seqs, loaded, (0, 0, 0), short_bits=2)
     tag = vectors.submit(enc.compressed_block(raw, section), 0, expect=model.CORRUPT)
     assert vectors.completions[tag][1] == 4 + 10
+
+    # Long history matches just beyond the register window, from unaligned sources, on every
+    # engine: each beat reads two history words while its own words are still being written.
+    vectors.drain()
+    for slot in range(4):
+        loaded = vectors.slots[slot]
+        literals = bytes(rng.randrange(256) for _ in range(80))
+        seqs = [enc.Seq(64, 700, 49 + 3), enc.Seq(5, 700, 53 + 3), enc.Seq(3, 700, 61 + 3),
+                enc.Seq(8, 700, 50 + 3), enc.Seq(0, 300, 1)]
+        data = expand(literals, seqs, loaded)
+        vectors.submit(explicit_block(literals, seqs, loaded), slot, data=data, expect=model.OK)
     vectors.finish()
     return vectors
 
@@ -593,8 +618,75 @@ def zstd_own_block(data):
     return block
 
 
+def check_register_map(vectors):
+    """Reset values, read-back masks, read-only and unmapped addresses of the register port."""
+    staging = ((REG_LOAD_ADDR_LO, 0xFFFFFFFF), (REG_LOAD_ADDR_HI, 0xFF), (REG_LOAD_CONTENT, 0x3FFF),
+               (REG_LOAD_REP01, 0x3FFF3FFF), (REG_LOAD_REP2, 0x3FFF), (REG_LOAD_TABLES, 0xFFFFFF))
+    counters = [REG_COUNT_BASE + 4 * status for status in range(8)]
+    counters += [REG_COUNT_LOAD_ERROR, REG_PERF_BYTES, REG_PERF_MRD_MAX, REG_PERF_FILL_MAX]
+    vectors.check_register(REG_STATUS, 0)
+    for address, _ in staging:
+        vectors.check_register(address, 0)
+    for address in counters:
+        vectors.check_register(address, 0)
+
+    # Every staging bit, one pattern and its complement
+    for pattern in (0xFFFFFFFF, 0x5A5AA5A5, 0xA5A55A5A):
+        for address, mask in staging:
+            vectors.write(address, pattern)
+        for address, mask in staging:
+            vectors.check_register(address, pattern & mask)
+
+    # Writes that must be ignored: misaligned, aliased and read-only addresses
+    for address in (0x0011, 0x0016, 0x8014, 0x0118, 0x101C, 0x0021, 0x4024):
+        vectors.write(address, 0x00000000)
+    for address in (REG_ID, REG_CONFIG, REG_STATUS, REG_PERF_MRD_MAX, REG_PERF_FILL_MAX,
+                    REG_PERF_BYTES, REG_COUNT_BASE, REG_COUNT_LOAD_ERROR):
+        vectors.write(address, 0xFFFFFFFF)
+    for address, mask in staging:
+        vectors.check_register(address, 0xA5A55A5A & mask)
+    vectors.check_register(REG_ID, ID_VALUE)
+    vectors.check_register(REG_CONFIG, CONFIG_VALUE)
+    vectors.check_register(REG_STATUS, 0)
+    for address in counters:
+        vectors.check_register(address, 0)
+    for address in (0x0001, 0x0002, 0x0003, 0x0006, 0x000C, 0x0012, 0x8000, 0x4004, 0x0100,
+                    0x1010, 0x0028, 0x008C, 0x0064, 0x0090, 0xFFFC, 0x8084):
+        vectors.check_register(address, 0)
+
+    for address, _ in staging:
+        vectors.write(address, 0)
+    for address, _ in staging:
+        vectors.check_register(address, 0)
+
+
+def empty_stream_block(literals, loaded, empty):
+    """Treeless four-stream literals whose stream number empty has no bytes."""
+    codes = model.huffman_codes(loaded.huffman)
+    per_stream = (len(literals) + 3) // 4
+    parts = [literals[k * per_stream:(k + 1) * per_stream] for k in range(3)]
+    parts.append(literals[3 * per_stream:])
+    payloads = [enc.huffman_stream(part, codes) for part in parts]
+    payloads[empty] = b""
+    jump = b"".join(len(p).to_bytes(2, "little") for p in payloads[:3])
+    body = jump + b"".join(payloads)
+    value = model.LIT_TREELESS | (1 << 2) | (len(literals) << 4) | (len(body) << 14)
+    return enc.compressed_block(value.to_bytes(3, "little") + body, b"\x00")
+
+
+def dictionary_and_history_records(vectors, slot, rng):
+    """One record that reads the content store, and one whose matches stay in its own output."""
+    loaded = vectors.slots[slot]
+    literals = bytes(rng.randrange(256) for _ in range(80))
+    far = [enc.Seq(16, 40, 16 + 100 + 3), enc.Seq(64, 30, 7 + 3)]
+    near = [enc.Seq(72, 60, 64 + 3), enc.Seq(8, 45, 5 + 3), enc.Seq(0, 20, 1)]
+    return [(explicit_block(literals, seqs, loaded), expand(literals, seqs, loaded))
+            for seqs in (far, near)]
+
+
 def build_errors(dicts, check):
     vectors = VectorSet("errors", dicts, check, 3)
+    check_register_map(vectors)
     load_all(vectors, range(7))
     block, data = asset_record(vectors, 0, 4096, 8000)
     vectors.submit(block, 0, data=data, expect=model.OK)
@@ -624,6 +716,44 @@ def build_errors(dicts, check):
         block, data = asset_record(vectors, 6, 3000, 8010 + seed)
         vectors.submit(block, 6, data=data, expect=model.OK)
     vectors.submit(enc.raw_block(b"no bank 7"), 7, expect=model.DICT_INVALID)
+
+    # Four write errors in a row on every engine, then four clean records, so that no error status
+    # carries over. After a drain the first records of four dictionaries go to engines 0 to 3 in
+    # turn, and each dictionary stays on its engine while that engine holds a record of it.
+    rng = vectors.rng
+    vectors.drain()
+    for turn in range(8):
+        for slot in range(4):
+            data = bytes(rng.randrange(256) for _ in range(200 + 40 * slot))
+            if turn < 4:
+                vectors.submit(enc.raw_block(data), slot, capacity=len(data), data=data,
+                               write_error_at=32 * turn, expect=model.WRITE_ERROR)
+            else:
+                vectors.submit(enc.raw_block(data), slot, capacity=len(data), data=data,
+                               expect=model.OK)
+
+    # Empty Huffman streams on every engine
+    vectors.drain()
+    for empty in range(4):
+        for slot in range(4):
+            literals = assets.record(vectors.slot_source[slot].index, 8100 + empty, 120)
+            vectors.submit(empty_stream_block(literals, vectors.slots[slot], empty), slot,
+                           capacity=256, expect=model.CORRUPT)
+
+    # Match-read maximum: every engine reads the content store, then after a clear only its own
+    # output, so PERF_MRD_MAX must stay 0.
+    vectors.drain()
+    pairs = [dictionary_and_history_records(vectors, slot, rng) for slot in range(4)]
+    for slot in range(4):
+        block, data = pairs[slot][0]
+        vectors.submit(block, slot, data=data, expect=model.OK)
+    vectors.drain()
+    vectors.clear_counters()
+    for slot in range(4):
+        block, data = pairs[slot][1]
+        vectors.submit(block, slot, data=data, expect=model.OK)
+    vectors.drain()
+    vectors.check_register(REG_PERF_MRD_MAX, 0)
     vectors.finish()
     return vectors
 
