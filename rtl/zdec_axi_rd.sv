@@ -130,15 +130,19 @@ module zdec_axi_rd
   end
 
   // AR ARBITER
-  logic [2:0] last_grant;
-  logic       ar_load;
-  logic       grant_found;
-  logic [2:0] grant_source;
-
-  assign ar_load = !axi_rd_arvalid || axi_rd_arready;
-
+  // The arbiter loads the AR stage only while its skid register is empty,
+  // so arready enables the port registers and never reaches the burst
+  // generators' adders.
+  logic [2:0]  last_grant;
+  logic        ar_load;
+  logic        ar_grant;
+  logic        grant_found;
+  logic [2:0]  grant_source;
   logic [34:0] grant_word;
   logic [3:0]  grant_len;
+  logic        ar_skid_valid;
+
+  assign ar_load = !ar_skid_valid;
 
   always_comb begin
     grant_found  = 1'b0;
@@ -167,23 +171,44 @@ module zdec_axi_rd
     end
   end
 
+  assign ar_grant = ar_load && grant_found;
+
+  // AR STAGE
+  logic [41:0] grant_entry;
+  logic [41:0] ar_skid_entry;
+  logic [41:0] ar_port_entry;
+  logic        ar_port_load;
+
+  assign grant_entry   = {grant_len, grant_source, grant_word};
+  assign ar_port_load  = !axi_rd_arvalid || axi_rd_arready;
+  assign ar_port_entry = ar_skid_valid ? ar_skid_entry : grant_entry;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       axi_rd_arvalid <= 1'b0;
+      ar_skid_valid  <= 1'b0;
       last_grant     <= 3'(SOURCES - 1);
-    end else if (ar_load) begin
-      axi_rd_arvalid <= grant_found;
-      if (grant_found) begin
+    end else begin
+      if (ar_grant) begin
         last_grant <= grant_source;
+      end
+      if (ar_port_load) begin
+        axi_rd_arvalid <= ar_skid_valid || ar_grant;
+        ar_skid_valid  <= 1'b0;
+      end else if (ar_grant) begin
+        ar_skid_valid <= 1'b1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ar_load && grant_found) begin
-      axi_rd_araddr <= {grant_word, 5'd0};
-      axi_rd_arid   <= {1'b0, grant_source};
-      axi_rd_arlen  <= {4'd0, grant_len};
+    if (ar_grant) begin
+      ar_skid_entry <= grant_entry;
+    end
+    if (ar_port_load) begin
+      axi_rd_araddr <= {ar_port_entry[34:0], 5'd0};
+      axi_rd_arid   <= {1'b0, ar_port_entry[37:35]};
+      axi_rd_arlen  <= {4'd0, ar_port_entry[41:38]};
     end
   end
 

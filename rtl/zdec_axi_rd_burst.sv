@@ -17,22 +17,28 @@ module zdec_axi_rd_burst (
   logic [34:0] word;
   logic [9:0]  remaining;
   logic [4:0]  room;
+  logic        final_burst;
   logic [4:0]  beats;
 
-  assign room      = 5'd16 - {1'b0, word[3:0]};
-  assign beats     = (remaining < {5'd0, room}) ? remaining[4:0] : room;
-  assign busy      = (remaining != '0);
-  assign req_valid = busy;
-  assign req_word  = word;
-  assign req_len   = 4'(beats - 5'd1);
+  assign room        = 5'd16 - {1'b0, word[3:0]};
+  assign final_burst = (remaining <= {5'd0, room});
+  assign beats       = final_burst ? remaining[4:0] : room;
+  assign busy        = (remaining != '0);
+  assign req_valid   = busy;
+  assign req_word    = word;
+  assign req_len     = 4'(beats - 5'd1);
 
+  // NEXT BURST
+  // A burst that is not the last one runs to the 512-byte boundary, so the
+  // next one starts on it. After the last one the word is unused. Both
+  // updates therefore need no adder behind the length select.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       remaining <= '0;
     end else if (start) begin
       remaining <= start_beats;
     end else if (req_valid && req_ready) begin
-      remaining <= remaining - {5'd0, beats};
+      remaining <= final_burst ? 10'd0 : remaining - {5'd0, room};
     end
   end
 
@@ -40,7 +46,7 @@ module zdec_axi_rd_burst (
     if (start) begin
       word <= start_word;
     end else if (req_valid && req_ready) begin
-      word <= word + {30'd0, beats};
+      word <= {word[34:4] + 31'd1, 4'd0};
     end
   end
 

@@ -94,16 +94,24 @@ module zdec_axi_wr
   end
 
   // AW ARBITER
-  // A burst is queued for the W channel once its AW is accepted, so W data
-  // never leads its address and W bursts follow AW order.
+  // The arbiter loads the AW stage only while its skid register is empty,
+  // so awready reaches only the AW registers. The order queue is written at
+  // the grant, which keeps W bursts in AW order but lets a burst's W beats
+  // go out before its AW transfer, as AXI allows.
   logic       aw_load;
+  logic       aw_grant;
   logic       order_ready;
   logic [3:0] order_level;
   logic [1:0] last_grant;
   logic       grant_found;
   logic [1:0] grant_engine;
+  logic [40:0] grant_entry;
+  logic       aw_skid_valid;
+  logic [40:0] aw_skid_entry;
+  logic       aw_port_load;
+  logic [40:0] aw_port_entry;
 
-  assign aw_load = (!axi_wr_awvalid || axi_wr_awready) && order_ready;
+  assign aw_load = !aw_skid_valid && order_ready;
 
   always_comb begin
     grant_found  = 1'b0;
@@ -122,23 +130,39 @@ module zdec_axi_wr
     end
   end
 
+  assign aw_grant    = aw_load && grant_found;
+  assign grant_entry = {aw_len[grant_engine], grant_engine, aw_word[grant_engine]};
+
+  // AW STAGE
+  assign aw_port_load  = !axi_wr_awvalid || axi_wr_awready;
+  assign aw_port_entry = aw_skid_valid ? aw_skid_entry : grant_entry;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       axi_wr_awvalid <= 1'b0;
+      aw_skid_valid  <= 1'b0;
       last_grant     <= 2'(ENGINES - 1);
-    end else if (!axi_wr_awvalid || axi_wr_awready) begin
-      axi_wr_awvalid <= aw_load && grant_found;
-      if (aw_load && grant_found) begin
+    end else begin
+      if (aw_grant) begin
         last_grant <= grant_engine;
+      end
+      if (aw_port_load) begin
+        axi_wr_awvalid <= aw_skid_valid || aw_grant;
+        aw_skid_valid  <= 1'b0;
+      end else if (aw_grant) begin
+        aw_skid_valid <= 1'b1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (aw_load && grant_found) begin
-      axi_wr_awaddr <= {aw_word[grant_engine], 5'd0};
-      axi_wr_awid   <= {2'd0, grant_engine};
-      axi_wr_awlen  <= {4'd0, aw_len[grant_engine]};
+    if (aw_grant) begin
+      aw_skid_entry <= grant_entry;
+    end
+    if (aw_port_load) begin
+      axi_wr_awaddr <= {aw_port_entry[34:0], 5'd0};
+      axi_wr_awid   <= {2'd0, aw_port_entry[36:35]};
+      axi_wr_awlen  <= {4'd0, aw_port_entry[40:37]};
     end
   end
 
@@ -153,9 +177,9 @@ module zdec_axi_wr
   zdec_fifo #(.WIDTH(6), .DEPTH(8)) u_order (
     .clk       (clk),
     .rst_n     (rst_n),
-    .in_valid  (axi_wr_awvalid && axi_wr_awready),
+    .in_valid  (aw_grant),
     .in_ready  (),
-    .in_data   ({axi_wr_awlen[3:0], axi_wr_awid[1:0]}),
+    .in_data   ({aw_len[grant_engine], grant_engine}),
     .out_valid (order_valid),
     .out_ready (order_pop),
     .out_data  (order_entry),
@@ -166,17 +190,22 @@ module zdec_axi_wr
 
   // W CHANNEL
   // The burst being sent is held in a register loaded from the order queue,
-  // so the queue read stays off the wide data select.
-  logic       burst_valid;
-  logic [1:0] burst_engine;
-  logic [3:0] burst_len;
-  logic [3:0] w_beat;
-  logic       w_load;
-  logic       w_send;
-  logic       burst_end;
+  // so the queue read stays off the wide data select. Beats enter a W stage
+  // with a skid register, so wready only enables the port registers.
+  localparam int LANES = 4;                      // slices of the beat, 8 bytes and their strobes each
 
-  assign w_load    = !axi_wr_wvalid || axi_wr_wready;
-  assign w_send    = w_load && burst_valid;
+  logic                          burst_valid;
+  logic [1:0]                    burst_engine;
+  logic [3:0]                    burst_len;
+  logic [3:0]                    w_beat;
+  logic                          w_send;
+  logic                          burst_end;
+  logic                          w_skid_valid;
+  logic                          w_skid_last;
+  logic                          w_port_load;
+  logic                          w_port_fill;
+
+  assign w_send    = !w_skid_valid && burst_valid;
   assign burst_end = w_send && (w_beat == burst_len);
   assign order_pop = order_valid && (!burst_valid || burst_end);
 
@@ -189,15 +218,11 @@ module zdec_axi_wr
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      burst_valid   <= 1'b0;
-      axi_wr_wvalid <= 1'b0;
-      w_beat        <= '0;
+      burst_valid <= 1'b0;
+      w_beat      <= '0;
     end else begin
       if (!burst_valid || burst_end) begin
         burst_valid <= order_valid;
-      end
-      if (w_load) begin
-        axi_wr_wvalid <= burst_valid;
       end
       if (w_send) begin
         w_beat <= burst_end ? 4'd0 : w_beat + 4'd1;
@@ -210,10 +235,75 @@ module zdec_axi_wr
       burst_engine <= order_entry[1:0];
       burst_len    <= order_entry[5:2];
     end
+  end
+
+  // W STAGE
+  // Each lane has its own copies of the engine select and the skid flag,
+  // which are loaded together with the originals. One select register
+  // would drive all 289 bits of the beat through a long buffer chain.
+  logic [LANES-1:0][ENGINES-1:0] lane_engine;
+  logic [LANES-1:0]              lane_skid;
+  logic [LANES-1:0][71:0]        lane_entry;
+  logic [LANES-1:0][71:0]        lane_skid_entry;
+  logic [LANES-1:0][71:0]        lane_port_entry;
+
+  assign w_port_load = !axi_wr_wvalid || axi_wr_wready;
+  assign w_port_fill = w_port_load && (w_skid_valid || burst_valid);
+
+  for (genvar l = 0; l < LANES; l++) begin : g_lane
+    always_comb begin
+      lane_entry[l] = '0;
+      for (int e = 0; e < ENGINES; e++) begin
+        if (lane_engine[l][e]) begin
+          lane_entry[l] = lane_entry[l] | {w_strb[e][8*l +: 8], w_data[e][64*l +: 64]};
+        end
+      end
+    end
+
+    assign lane_port_entry[l] = lane_skid[l] ? lane_skid_entry[l] : lane_entry[l];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        lane_skid[l] <= 1'b0;
+      end else if (w_port_load) begin
+        lane_skid[l] <= 1'b0;
+      end else if (w_send) begin
+        lane_skid[l] <= 1'b1;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (order_pop) begin
+        lane_engine[l] <= ENGINES'(1) << order_entry[1:0];
+      end
+      if (!lane_skid[l]) begin
+        lane_skid_entry[l] <= lane_entry[l];
+      end
+      if (w_port_fill) begin
+        axi_wr_wdata[64*l +: 64] <= lane_port_entry[l][63:0];
+        axi_wr_wstrb[8*l +: 8]   <= lane_port_entry[l][71:64];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      axi_wr_wvalid <= 1'b0;
+      w_skid_valid  <= 1'b0;
+    end else if (w_port_load) begin
+      axi_wr_wvalid <= w_skid_valid || w_send;
+      w_skid_valid  <= 1'b0;
+    end else if (w_send) begin
+      w_skid_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (w_send) begin
-      axi_wr_wdata <= w_data[burst_engine];
-      axi_wr_wstrb <= w_strb[burst_engine];
-      axi_wr_wlast <= burst_end;
+      w_skid_last <= burst_end;
+    end
+    if (w_port_fill) begin
+      axi_wr_wlast <= w_skid_valid ? w_skid_last : burst_end;
     end
   end
 

@@ -205,6 +205,7 @@ module zdec_axi_wr_pack
   logic [2:0]              word_push;
   logic [2:0]              issue_beats;
   logic                    issue_accept;
+  logic                    aw_fresh;
 
   assign word_push    = beat_pop ? 3'(push_count) : 3'd0;
   assign word_spill   = word_write + 2'd1;
@@ -223,11 +224,11 @@ module zdec_axi_wr_pack
       if (w_pop) begin
         word_read <= word_read + 2'd1;
       end
-      if (issue_accept) begin
+      if (aw_fresh) begin
         word_issue <= word_issue + 2'(issue_beats);
       end
       word_level    <= word_level + word_push - 3'(w_pop);
-      word_unissued <= word_unissued + word_push - (issue_accept ? issue_beats : 3'd0);
+      word_unissued <= word_unissued + word_push - (aw_fresh ? issue_beats : 3'd0);
     end
   end
 
@@ -272,7 +273,10 @@ module zdec_axi_wr_pack
   // A burst stops at the record's last word and at a 512-byte boundary. It
   // waits for a second word unless the first ends the record. The words and
   // start address are staged for one cycle before the length is cut at the
-  // boundary, which keeps the address select off the length path.
+  // boundary, which keeps the address select off the length path. Its words
+  // are counted as issued in the cycle after it is formed, not at its
+  // acceptance, so the AW arbiter reaches only aw_valid here. Forming waits
+  // for aw_valid to fall, by which time the counts are up to date.
   logic        at_start;
   logic [34:0] next_word;
   logic [2:0]  form_avail;
@@ -301,6 +305,13 @@ module zdec_axi_wr_pack
     form_go = (word_unissued >= 3'd2) || ((word_unissued != 3'd0) && form_has_last);
   end
 
+  // A burst ends at or before a 512-byte boundary, so only the low four
+  // bits of the next address are summed. The next block's address is
+  // counted when the burst is staged, and the carry only selects it.
+  logic [4:0]  next_low;
+  logic [30:0] aw_block_next;
+
+  assign next_low    = {1'b0, aw_word[3:0]} + {2'd0, issue_beats};
   assign stage_room  = 5'd16 - {1'b0, stage_word[3:0]};
   assign stage_beats = ({2'd0, stage_avail} < stage_room) ? stage_avail : stage_room[2:0];
 
@@ -308,21 +319,25 @@ module zdec_axi_wr_pack
     if (!rst_n) begin
       stage_valid <= 1'b0;
       aw_valid    <= 1'b0;
+      aw_fresh    <= 1'b0;
       at_start    <= 1'b1;
     end else begin
       stage_valid <= !stage_valid && !aw_valid && form_go && track_ready;
+      aw_fresh    <= stage_valid;
       if (issue_accept) begin
         aw_valid <= 1'b0;
-        at_start <= aw_final;
       end else if (stage_valid) begin
         aw_valid <= 1'b1;
+      end
+      if (aw_fresh) begin
+        at_start <= aw_final;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (issue_accept) begin
-      next_word <= aw_word + {32'd0, issue_beats};
+    if (aw_fresh) begin
+      next_word <= next_low[4] ? {aw_block_next, 4'd0} : {aw_word[34:4], next_low[3:0]};
     end
     if (!stage_valid) begin
       stage_word     <= at_start ? base_word[word_record[word_issue]] : next_word;
@@ -331,10 +346,11 @@ module zdec_axi_wr_pack
       stage_record   <= word_record[word_issue];
     end
     if (stage_valid) begin
-      aw_word   <= stage_word;
-      aw_len    <= 4'(stage_beats - 3'd1);
-      aw_final  <= stage_has_last && (stage_beats == stage_avail);
-      aw_record <= stage_record;
+      aw_word       <= stage_word;
+      aw_block_next <= stage_word[34:4] + 31'd1;
+      aw_len        <= 4'(stage_beats - 3'd1);
+      aw_final      <= stage_has_last && (stage_beats == stage_avail);
+      aw_record     <= stage_record;
     end
   end
 
@@ -345,7 +361,7 @@ module zdec_axi_wr_pack
   zdec_fifo #(.WIDTH(3), .DEPTH(8)) u_track (
     .clk       (clk),
     .rst_n     (rst_n),
-    .in_valid  (issue_accept),
+    .in_valid  (aw_fresh),
     .in_ready  (track_ready),
     .in_data   ({aw_final, aw_record}),
     .out_valid (track_valid),

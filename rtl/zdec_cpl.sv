@@ -52,6 +52,7 @@ module zdec_cpl
   logic [ENGINES-1:0][RECORDS-1:0][11:0]  entry_tag;
   logic [ENGINES-1:0][RECORDS-1:0][3:0]   entry_status;
   logic [ENGINES-1:0][RECORDS-1:0][13:0]  entry_count;
+  logic [ENGINES-1:0][RECORDS-1:0]        entry_empty;   // wrote nothing
   logic [ENGINES-1:0][1:0]                done_index;
   logic [ENGINES-1:0][1:0]                head_index;
 
@@ -59,38 +60,42 @@ module zdec_cpl
   // A record completes once its done is in and, if it wrote anything, once
   // the response of its final burst is in. Responses of one ID arrive in
   // order, so that response also covers the earlier bursts.
-  logic [ENGINES-1:0] head_ready;
-  logic [ENGINES-1:0] take;
-  logic               take_direct;
-  logic               take_any;
-  logic [1:0]         take_engine;
-  logic [31:0]        take_data;
+  // Each engine's head entry is read out before the choice, and the choice
+  // is one-hot, so the head index and the choice are not chained selects.
+  logic [ENGINES-1:0]       head_ready;
+  logic [ENGINES-1:0][31:0] head_data;
+  logic [ENGINES-1:0]       take;
+  logic                     take_direct;
+  logic                     take_any;
+  logic [31:0]              take_data;
 
   always_comb begin
     for (int e = 0; e < ENGINES; e++) begin
       head_ready[e] = entry_valid[e][head_index[e]]
                    && entry_done[e][head_index[e]]
-                   && ((entry_count[e][head_index[e]] == 14'd0) || entry_final[e][head_index[e]]);
+                   && (entry_empty[e][head_index[e]] || entry_final[e][head_index[e]]);
+      head_data[e]  = {entry_count[e][head_index[e]],
+                       2'(e),
+                       entry_err[e][head_index[e]] ? ST_WRITE_ERROR : entry_status[e][head_index[e]],
+                       entry_tag[e][head_index[e]]};
     end
-    take        = '0;
-    take_engine = '0;
+    take = '0;
     for (int e = ENGINES - 1; e >= 0; e--) begin
       if (head_ready[e]) begin
-        take        = '0;
-        take[e]     = 1'b1;
-        take_engine = 2'(e);
+        take    = '0;
+        take[e] = 1'b1;
       end
     end
-    take_direct = direct_valid && (take == '0);
-    take_any    = (take != '0) || take_direct;
+    take_direct = direct_valid && (head_ready == '0);
+    take_any    = (head_ready != '0) || direct_valid;
+    take_data   = '0;
     if (take_direct) begin
       take_data = {14'd0, 2'd0, direct_status, direct_tag};
-    end else begin
-      take_data = {entry_count[take_engine][head_index[take_engine]],
-                   take_engine,
-                   entry_err[take_engine][head_index[take_engine]] ? ST_WRITE_ERROR
-                                                                   : entry_status[take_engine][head_index[take_engine]],
-                   entry_tag[take_engine][head_index[take_engine]]};
+    end
+    for (int e = 0; e < ENGINES; e++) begin
+      if (take[e]) begin
+        take_data = take_data | head_data[e];
+      end
     end
   end
 
@@ -137,6 +142,7 @@ module zdec_cpl
       if (done_valid[e]) begin
         entry_status[e][done_index[e]] <= done_status[e];
         entry_count[e][done_index[e]]  <= done_count[e];
+        entry_empty[e][done_index[e]]  <= (done_count[e] == 14'd0);
       end
       if (dispatch_valid && (dispatch_engine == 2'(e))) begin
         entry_tag[e][dispatch_index] <= dispatch_tag;
@@ -166,13 +172,18 @@ module zdec_cpl
 
   // QUEUE
   // Every entry is reserved before its record is dispatched, so the queue
-  // always has room.
+  // always has room. The queue feeds an output stage with a skid register,
+  // so cpl_ready only enables the port registers. A reservation is freed
+  // one cycle after its completion leaves the port.
   logic        queue_valid;
   logic [31:0] queue_data;
   logic        queue_pop;
+  logic        skid_valid;
+  logic [31:0] skid_data;
+  logic        port_load;
+  logic        port_pop;
   logic [4:0]  reserved;
   logic [4:0]  reserved_next;
-  logic        port_pop;
 
   zdec_fifo #(.WIDTH(32), .DEPTH(16)) u_queue (
     .clk       (clk),
@@ -186,20 +197,31 @@ module zdec_cpl
     .level     ()
   );
 
-  assign port_pop  = cpl_valid && cpl_ready;
-  assign queue_pop = queue_valid && (!cpl_valid || cpl_ready);
+  assign queue_pop = queue_valid && !skid_valid;
+  assign port_load = !cpl_valid || cpl_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      cpl_valid <= 1'b0;
-    end else if (!cpl_valid || cpl_ready) begin
-      cpl_valid <= queue_valid;
+      cpl_valid  <= 1'b0;
+      skid_valid <= 1'b0;
+      port_pop   <= 1'b0;
+    end else begin
+      port_pop <= cpl_valid && cpl_ready;
+      if (port_load) begin
+        cpl_valid  <= skid_valid || queue_pop;
+        skid_valid <= 1'b0;
+      end else if (queue_pop) begin
+        skid_valid <= 1'b1;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (queue_pop) begin
-      cpl_data <= queue_data;
+      skid_data <= queue_data;
+    end
+    if (port_load && (skid_valid || queue_pop)) begin
+      cpl_data <= skid_valid ? skid_data : queue_data;
     end
   end
 
