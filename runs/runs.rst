@@ -63,5 +63,16 @@ one level (the top's count leaves out the four engines). A dash means the stage 
      - -
      - 86,209
      - 37,493
+   * - route-1
+     - zdec_engine
+     - 19478a8
+     - detailed route, extracted
+     - -68 (placed -33, tree -71)
+     - -16.7
+     - +10.1
+     - 0 (5 edges left to the detailed router)
+     - 0
+     - 97,637
+     - 40,399
 
-The records are in this folder: ``place-2.rst``, ``place-3.rst``.
+The records are in this folder: ``place-2.rst``, ``place-3.rst``, ``route-1.rst``.
