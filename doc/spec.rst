@@ -1090,3 +1090,33 @@ Threshold voltages
 At most 25% of the cells may be SLVT. Flops and clock buffers use RVT, the rest of the logic starts
 on LVT, and SLVT is used only where timing repair needs it. A script of the project counts the
 cells of each threshold voltage in every level's netlist and fails above 25%.
+
+Known weaknesses
+----------------
+
+These were found by the model, the testbench, the layout runs or by reading the design, and are
+not yet fixed. Each stays listed until a run shows it closed.
+
+- An engine fed only one-stream records is bound by the sequence decoder at two cycles a sequence
+  and gives about 17.5 bytes a cycle for four engines in the model, against 20.
+- The workload's sustained figure is 20.35 at seed 1, a margin of about 2%. Seed 6 gives 19.75,
+  because one engine ends its run with two one-stream records in a row.
+- ``PERF_FILL_MAX`` reads 767 or saturates and ``PERF_MRD_MAX`` reads up to 21 cycles in the
+  directed, reload and reset runs of the testbench. The 264- and 8-cycle bounds are met on the
+  workload (262 and 7). The cause has not been analysed, and no testbench check holds these
+  registers to the bounds outside the workload.
+- From a random start state, one run of the minimum-length reset test (seed 2) saw a completion
+  for a tag that was not outstanding. The same test passes from other seeds and from the
+  all-zero start. The cause has not been found.
+- A bad Huffman stream in a record whose sequences section uses ``FSE_Compressed_Mode`` completes
+  as SOFTWARE in the RTL, which follows the order of checks above, and as CORRUPT in the
+  reference model, which decodes the literals first.
+- The one-stream decoder's second-symbol lookup runs from copy 0's table to the address pins of
+  copies 1 to 3, and after routing it misses the clock by 68 ps.
+- The top's detailed route has not converged: 3,218 router markers remained after 43 minutes,
+  2,338 of them in one 40 x 40 um area of the content crossbar's channel.
+- The top's registers on port paths spread about 90 ps around their mean clock arrival after
+  the clock tree, against the 30 ps that sign-off allows on this kit.
+- The spare cells planned for the ECO are not placed yet.
+- Synthesized cells are about 97,600 for each engine and 81,800 for the top, about 472,000 in all,
+  against the estimate of 283,000.
