@@ -43,3 +43,16 @@ The placed figure met the -42 ps aim; the clock tree costs about 38 ps more, bec
 and the decoder registers behind their clock gates arrive at different times. Next, the copies'
 address registers can move next to the tables they drive, so that the long wire moves ahead of a
 register. The miss is listed in ``signoff/pending``.
+
+Top
+---
+
+The top ran in a second clean checkout of commit bb9f69f, whose top RTL is that of cbba5c8, where
+every port input reaches a register within a few gates and every output leaves a register. It
+synthesized to 82,070 cells (24,426 registers), placed at +48.3 ps and reached the clock tree at
++1.4 ps with TNS 0 and hold +10.0 ps. The same flow on the RTL before cbba5c8 stood at -188 ps
+after the tree, from ``axi_wr_awready`` through about 440 ps of logic into the write packer. CI
+takes the top only to its clock tree, because its detailed route has not converged (3,218 router
+markers after 43 minutes in an earlier run, most of them in the content crossbar's channel).
+Equivalence passed at both levels on the last netlist of each (the engine's routed netlist, the
+top's clock-tree netlist).

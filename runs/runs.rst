@@ -74,5 +74,16 @@ one level (the top's count leaves out the four engines). A dash means the stage 
      - 0
      - 97,637
      - 40,399
+   * - route-1
+     - zdec_top
+     - cbba5c8
+     - clock tree
+     - +1.4 (placed +48.3)
+     - 0.00
+     - +10.0
+     - -
+     - -
+     - 82,070
+     - 309,618
 
 The records are in this folder: ``place-2.rst``, ``place-3.rst``, ``route-1.rst``.
