@@ -75,7 +75,9 @@ foreach entry $detached {
         $pin connect $leaf_net
         continue
     }
-    set name [string map {/ _ . _ [ _ ] _} [[$pin getInst] getName]]_clock
+    # Escaped brackets in the macro's name would leave backslashes in the new net's name,
+    # which the extracted parasitics cannot carry.
+    set name [string map {\\ {} / _ . _ [ _ ] _} [[$pin getInst] getName]]_clock
     set buffer [odb::dbInst_create $block [$leaf getMaster] $name]
     set net [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
