@@ -90,7 +90,7 @@ reset: {${reset_list%, }}
 reset_cycles: 4
 constants: {scan_en: 0}
 hints: ['in/stages']
-budget_wall_s: 3000
+budget_wall_s: ${EQUIV_BUDGET_S:-3000}
 threads: ${THREADS:-8}
 report_json: 'report.json'
 $control
