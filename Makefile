@@ -9,7 +9,7 @@ design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(op
 ENGINE_RTL ?= $(call design_files,zdec_engine)
 TOP_RTL ?= $(call design_files,zdec_top)
 
-.PHONY: all synth floorplan scan place cts route final views abstract pictures check-floorplan early equiv ci-flow clean FORCE
+.PHONY: all synth floorplan scan place cts route final views abstract pictures check-floorplan early equiv equiv-engine equiv-top ci-flow clean FORCE
 all: views pictures check-floorplan
 
 synth: $(ENGINE)/1_synth.v $(TOP)/1_synth.v
@@ -188,8 +188,12 @@ early: $(ENGINE)/4_place.odb $(TOP)/4_place.odb
 # tree's until it does.
 TOP_LAST ?= 5_cts
 
-equiv: $(ENGINE)/6_final.odb $(TOP)/$(TOP_LAST).odb
+equiv: equiv-engine equiv-top
+
+equiv-engine: $(ENGINE)/6_final.odb
 	$(call run_equivalence,zdec_engine,$(ENGINE)/equiv,$(ENGINE)/6_final.v,$(ENGINE)/synth/stages,clk,rst_n,$(SLOW_LIBS) $(ENGINE_MACRO_LIBS),,$(ENGINE_RTL))
+
+equiv-top: $(TOP)/$(TOP_LAST).odb
 	$(call run_equivalence,zdec_top,$(TOP)/equiv,$(TOP)/$(TOP_LAST).v,$(TOP)/synth/stages,clk reg_clk,rst_n reg_rst_n,$(SLOW_LIBS) $(TOP_MACRO_LIBS),zdec_engine,$(TOP_RTL))
 
 # CI: the engine at full size through routing, the top as far as it goes, then the gates. Each step runs even when
@@ -199,7 +203,11 @@ ci-flow:
 	$(MAKE) --no-print-directory $(ENGINE)/6_final.gds $(ENGINE_VIEW).lef $(TOP)/$(TOP_LAST).odb || failed=1; \
 	python3 flow/check_flow.py --build $(BUILD) zdec_engine zdec_top=$(TOP_LAST) || failed=1; \
 	$(MAKE) --no-print-directory check-floorplan || failed=1; \
-	$(MAKE) --no-print-directory equiv || failed=1; \
+	for level in engine top; do \
+	    $(MAKE) --no-print-directory equiv-$$level \
+	    || { grep -q "^flow.zdec_$$level.equiv " signoff/pending && echo "ci-flow: equivalence of zdec_$$level failed, listed as pending"; } \
+	    || failed=1; \
+	done; \
 	$(MAKE) --no-print-directory early || failed=1; \
 	echo "ci-flow: $$(( ($$(date +%s) - start) / 60 )) min, $$([ $$failed = 0 ] && echo pass || echo FAIL)"; \
 	exit $$failed

@@ -47,7 +47,7 @@ step bench_engine signoff_partial build/ci/engine_bench.log \
   signoff/zdec_engine.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci_engine_function
 
 # FLOW AT FULL SIZE
-step flow make ci-flow
+step flow env EQUIV_BUDGET_S=1500 make ci-flow
 step vt_share python3 scripts/vt_share.py build/zdec_engine/4_place.v build/zdec_top/4_place.v
 
 echo "${passed} passed, ${failed} failed"
