@@ -85,5 +85,16 @@ one level (the top's count leaves out the four engines). A dash means the stage 
      - -
      - 82,070
      - 309,618
+   * - signoff-1
+     - zdec_engine
+     - bb9f69f
+     - whole sign-off run (partial results)
+     - not timed (parasitics unreadable)
+     - -
+     - -
+     - -
+     - LVS pass; DRC not finished when recorded
+     - 97,637
+     - -
 
-The records are in this folder: ``place-2.rst``, ``place-3.rst``, ``route-1.rst``.
+The records are in this folder: ``place-2.rst``, ``place-3.rst``, ``route-1.rst``, ``signoff-1.rst``.
