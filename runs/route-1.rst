@@ -54,5 +54,6 @@ synthesized to 82,070 cells (24,426 registers), placed at +48.3 ps and reached t
 after the tree, from ``axi_wr_awready`` through about 440 ps of logic into the write packer. CI
 takes the top only to its clock tree, because its detailed route has not converged (3,218 router
 markers after 43 minutes in an earlier run, most of them in the content crossbar's channel).
-Equivalence passed at both levels on the last netlist of each (the engine's routed netlist, the
-top's clock-tree netlist).
+Equivalence passed on the engine's routed netlist. The top's clock-tree netlist was proven
+equivalent to the RTL of commit 19478a8, before the port-path change, in about 70 s; on bb9f69f
+the proof ended INCONCLUSIVE after 2,146 s (budget exhausted), which is listed as pending.
