@@ -24,6 +24,7 @@ those the run had printed::
     PASS  rtl          6 of 6 items passed
     ERROR power        0 of 1 items passed
     ERROR ir           0 of 1 items passed
+    PASS  routing      6 of 6 items passed
 
 The timing, power and drop checks all stopped on one cause. The clock tree stage gives each SRAM
 clock pin a leaf buffer of its own, and named the new net after the macro instance with its escaped
@@ -37,5 +38,5 @@ need [[allow]] entries with that reason. The four scan outputs still carry a sec
 stitching, which suggests that the stitch does not remove the RTL's tie on every output; the
 stitch has not been examined yet.
 
-Coverage (lines and branches), LVS, equivalence, crossings and the power grid all
+Coverage (lines and branches), LVS, routing, equivalence, crossings and the power grid all
 passed. DRC was still running.
