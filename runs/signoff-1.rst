@@ -3,8 +3,7 @@ signoff-1: first whole sign-off run of the engine
 
 ``signoff run signoff/zdec_engine.toml -j 6`` on the routed engine of a clean checkout of commit
 bb9f69f (run route-1's engine), without the locked folder beside it, so the lock check was not
-applicable. The verdict line had not been written when this record was made; the lines below are
-those the run had printed::
+applicable. It took about 55 minutes. The lines below are those it printed first::
 
     PASS  size         2 of 2 items passed
     PASS  design       14 of 14 items passed
@@ -39,4 +38,20 @@ stitching, which suggests that the stitch does not remove the RTL's tie on every
 stitch has not been examined yet.
 
 Coverage (lines and branches), LVS, routing, equivalence, crossings and the power grid all
-passed. DRC was still running.
+passed. The run ended ``SIGNOFF FAIL`` with these further misses::
+
+    FAIL  gatesim ... fails from seed2 ... completion for tag 071, which is not outstanding
+    FAIL  mutants      1 of 2 items passed
+            fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+    FAIL  drc          3 of 5 items passed
+            fail rule/M4.S.2: 380 of 'Min. horizontal spacing between M4 : 40nm' ...
+            fail rule/M4.W.5: 6 of 'Min. horizontal width of M4 : 44nm' ...
+
+- Gate-level simulation from a random start (seed 2) shows the spurious completion already listed
+  among the known weaknesses, on the synthesized and on the final netlist. From all ones and the
+  other seeds the runs pass.
+- Mutant 18 (the raw literal copy's arrival count) survived. It was caught by ``test=mixed`` on
+  commit 6a0cf52, before the top's port-path change moved the bench's timing.
+- The M4 spacing and width markers lie in the engine (for example at 231.9, 146.6 um, near its
+  pin edge) and were not seen by the router's own check; their cause has not been examined.
+- The check ``record`` needs ``runs/signoff.csv``, which only a whole run with ``--record`` writes.
