@@ -93,7 +93,7 @@ one level (the top's count leaves out the four engines). A dash means the stage 
      - -
      - -
      - -
-     - LVS pass; DRC not finished when recorded
+     - 386 (M4 spacing and width); LVS pass
      - 97,637
      - -
 
