@@ -48,6 +48,17 @@ model = ["tb/models/fakeram7_256x34.sv"]
 name = "fakeram7_256x256"
 model = ["tb/models/fakeram7_256x256.sv"]
 
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["fill_data[124]", "fill_data[125]", "fill_data[126]", "fill_data[127]", "fill_data[156]", "fill_data[157]", "fill_data[158]", "fill_data[159]", "fill_data[188]", "fill_data[189]", "fill_data[190]", "fill_data[191]", "fill_data[220]", "fill_data[221]", "fill_data[222]", "fill_data[223]", "fill_data[252]", "fill_data[253]", "fill_data[254]", "fill_data[255]"]
+reason = "bits [31:28] of each FSE entry in a fill row are zero by the row format (doc/spec.rst, Context-cache row), so no table stores them"
+
+[[allow]]
+what = "unread_input"
+names = ["job_content_size[13]"]
+reason = "content positions count modulo 8,192, so a full 8 KB content wraps to place 0 and the top bit of the size is not needed"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
