@@ -216,3 +216,18 @@ clean:
 	rm -rf $(ENGINE) $(TOP)
 
 FORCE:
+
+# SCAN SHIFT
+# A pattern through every chain of each level's last netlist, and a run with one chain
+# cut, which passes only if the shift fails.
+.PHONY: scan-shift scan-shift-engine scan-shift-top scan-shift-negative
+scan-shift: scan-shift-engine scan-shift-top
+
+scan-shift-engine: $(ENGINE)/6_final.odb
+	PLATFORM_DIR=$(PLATFORM_DIR) tools/scan_shift.sh zdec_engine $(BUILD)/scan_shift $(ENGINE)/6_final.v
+
+scan-shift-top: $(TOP)/$(TOP_LAST).odb $(ENGINE)/6_final.odb
+	PLATFORM_DIR=$(PLATFORM_DIR) tools/scan_shift.sh zdec_top $(BUILD)/scan_shift $(TOP)/$(TOP_LAST).v $(ENGINE)/6_final.v
+
+scan-shift-negative: $(ENGINE)/6_final.odb
+	CUT_CHAIN=1 PLATFORM_DIR=$(PLATFORM_DIR) tools/scan_shift.sh zdec_engine $(BUILD)/scan_shift_negative $(ENGINE)/6_final.v

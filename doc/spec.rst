@@ -852,8 +852,9 @@ carry no logic between them.
 Scan
 ----
 
-Scan uses muxed-D scan flops (``SDFH``). Their output is inverted, and the stitching takes that into
-account. Chains are per clock domain and are stitched by the flow after placement.
+Scan uses muxed-D scan flops (``SDFH``). Their only output is inverted, so a chain inverts once at
+each flop and once at each inverter that repair puts on it. Chains are per clock domain and are
+stitched by the flow after placement.
 
 .. list-table::
    :header-rows: 1
@@ -873,6 +874,19 @@ so the gates pass the clock during shift. The synchronizer stages (both reset sy
 crossing's two synchronizers) are not scanned. In scan mode both resets are held high, and the
 synchronous reset of a scan flop acts only through its functional input, which shift does not use.
 Both clocks shift at 200 MHz.
+
+The scan shift check (``make scan-shift``) runs on each level's last netlist, the top's with the
+routed engine netlist in its four instances. It first traces every chain from its ``scan_in`` bit
+through buffers, inverters and scan flops, and fails on a chain that is cut, forks, ends on
+another ``scan_out`` bit or passes through an engine chain twice, and on a scan flop that no chain
+reaches. The simulation then holds ``scan_en`` high and both resets high, starts from unknown
+register contents, and shifts all chains at once for 256 cycles more than the longest chain. Each
+pattern begins with a walking one and a walking zero of 16 bits at a position that differs between
+chains, and continues with random bits. Once a chain of ``L`` flops is full, its output after shift
+``k`` must equal input bit ``k - L + 1``, inverted when the chain holds an odd number of
+inversions. Any mismatch or unknown bit fails. ``make scan-shift-negative`` leaves one scan input
+of engine chain 1 open in a copy of the netlist, and passes only when the shift fails on that chain
+alone.
 
 Clock gating
 ------------
@@ -1118,5 +1132,7 @@ not yet fixed. Each stays listed until a run shows it closed.
 - The top's registers on port paths spread about 90 ps around their mean clock arrival after
   the clock tree, against the 30 ps that sign-off allows on this kit.
 - The spare cells planned for the ECO are not placed yet.
+- The top's ``clk`` chain (16) holds 24,335 scan flops, five times an engine chain, so one load of
+  the chains takes 24,335 shifts (122 us at 200 MHz) where the engines alone would need 4,764.
 - Synthesized cells are about 97,600 for each engine and 81,800 for the top, about 472,000 in all,
   against the estimate of 283,000.

@@ -49,6 +49,8 @@ step bench_engine signoff_partial build/ci/engine_bench.log \
 # FLOW AT FULL SIZE
 step flow env EQUIV_BUDGET_S=1500 make ci-flow
 step vt_share python3 scripts/vt_share.py build/zdec_engine/4_place.v build/zdec_top/4_place.v
+step scan_shift make scan-shift
+step scan_shift_negative make scan-shift-negative
 
 echo "${passed} passed, ${failed} failed"
 if [ "$failed" -ne 0 ]; then
