@@ -231,3 +231,12 @@ scan-shift-top: $(TOP)/$(TOP_LAST).odb $(ENGINE)/6_final.odb
 
 scan-shift-negative: $(ENGINE)/6_final.odb
 	CUT_CHAIN=1 PLATFORM_DIR=$(PLATFORM_DIR) tools/scan_shift.sh zdec_engine $(BUILD)/scan_shift_negative $(ENGINE)/6_final.v
+
+# IR SPLIT
+# Each level's own static drop against its share of the limit, and the two added up. The
+# top is analysed on its last stage, with the engines drawing their own run's power.
+.PHONY: ir-split
+ir-split: $(ENGINE)/6_final.odb $(TOP)/$(TOP_LAST).odb
+	$(call run_layout,$(ENGINE_ENV) IR_STAGE=6_final,flow/ir_split.tcl,$(ENGINE)/ir_split.log)
+	$(call run_layout,$(TOP_ENV) IR_STAGE=$(TOP_LAST) ENGINE_IR_REPORT=$(ENGINE)/ir_split.rpt IR_SOURCES=signoff/zdec_top.toml,flow/ir_split.tcl,$(TOP)/ir_split.log)
+	python3 flow/check_ir.py --engine $(ENGINE)/ir_split.rpt --top $(TOP)/ir_split.rpt --out $(BUILD)/ir_split.txt

@@ -1044,6 +1044,21 @@ Macro power is taken as an estimate for a macro accessed every cycle: 4.0 mW for
 for a 256x128, 1.5 mW for a 256x64 and 1.0 mW for a 256x34. That is 44 mW of macros in each engine
 and 64 mW at the top. Cell power comes from the workload run's activity.
 
+The SoC's bump map is not known yet. Until it is, we take a bump for each rail every 60 um in x and
+y, each on an M9 strap of its own net, with every VSS bump 30 um north of a VDD bump. The bump
+points are listed as the top's supply sources in ``signoff/zdec_top.toml``.
+
+``make ir-split`` checks the split on the final layouts. It analyses each level at the slow corner,
+with the timer's own activity estimate for the cells in place of the workload's and the figures
+above for the macros:
+
+- the engine fed over its own M6 supply pins;
+- the top fed at the bumps, each taken as a 16 um pad over its strap, with each engine drawing its
+  own total at its supply pins.
+
+It fails where a level's worst drop exceeds its share or the two added exceed 2.5% on either rail,
+and where a report is missing or cannot be read.
+
 Partition budgets
 -----------------
 
@@ -1131,6 +1146,13 @@ not yet fixed. Each stays listed until a run shows it closed.
   2,338 of them in one 40 x 40 um area of the content crossbar's channel.
 - The top's registers on port paths spread about 90 ps around their mean clock arrival after
   the clock tree, against the 30 ps that sign-off allows on this kit.
+- The static IR drop misses its split on both levels (``make ir-split`` on the engine's final
+  layout and the top's clock-tree database, estimated currents). The engine drops 1.59% on VDD
+  and 1.90% on VSS against 0.5%, the top 4.41% and 4.84% against 2.0%, so the sums are 6.00% and
+  6.75% against 2.5%.
+- The split does not count the drop along the engine's M6 supply pins between the top's M7
+  straps. Fed only where those straps land, every 20 um, the engine drops 2.37% and 2.65% in
+  place of 1.59% and 1.90%.
 - The spare cells planned for the ECO are not placed yet.
 - The top's ``clk`` chain (16) holds 24,335 scan flops, five times an engine chain, so one load of
   the chains takes 24,335 shifts (122 us at 200 MHz) where the engines alone would need 4,764.

@@ -12,6 +12,66 @@ sdc = ["constraints/zdec_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/zdec_top.shift.sdc"]
 
+# The SoC's bumps feed the top's M9 straps. Each rail has a bump every 60 um in x and y,
+# on a strap of its own net, and each VSS bump sits 30 um north of a VDD bump.
+[power]
+sources.VDD = [
+    ["M9", 27.36, 30.00], ["M9", 87.36, 30.00], ["M9", 147.36, 30.00], ["M9", 207.36, 30.00], ["M9", 267.36, 30.00],
+    ["M9", 327.36, 30.00], ["M9", 387.36, 30.00], ["M9", 447.36, 30.00], ["M9", 507.36, 30.00], ["M9", 567.36, 30.00],
+    ["M9", 627.36, 30.00], ["M9", 687.36, 30.00], ["M9", 747.36, 30.00], ["M9", 27.36, 90.00], ["M9", 87.36, 90.00],
+    ["M9", 147.36, 90.00], ["M9", 207.36, 90.00], ["M9", 267.36, 90.00], ["M9", 327.36, 90.00], ["M9", 387.36, 90.00],
+    ["M9", 447.36, 90.00], ["M9", 507.36, 90.00], ["M9", 567.36, 90.00], ["M9", 627.36, 90.00], ["M9", 687.36, 90.00],
+    ["M9", 747.36, 90.00], ["M9", 27.36, 150.00], ["M9", 87.36, 150.00], ["M9", 147.36, 150.00], ["M9", 207.36, 150.00],
+    ["M9", 267.36, 150.00], ["M9", 327.36, 150.00], ["M9", 387.36, 150.00], ["M9", 447.36, 150.00], ["M9", 507.36, 150.00],
+    ["M9", 567.36, 150.00], ["M9", 627.36, 150.00], ["M9", 687.36, 150.00], ["M9", 747.36, 150.00], ["M9", 27.36, 210.00],
+    ["M9", 87.36, 210.00], ["M9", 147.36, 210.00], ["M9", 207.36, 210.00], ["M9", 267.36, 210.00], ["M9", 327.36, 210.00],
+    ["M9", 387.36, 210.00], ["M9", 447.36, 210.00], ["M9", 507.36, 210.00], ["M9", 567.36, 210.00], ["M9", 627.36, 210.00],
+    ["M9", 687.36, 210.00], ["M9", 747.36, 210.00], ["M9", 27.36, 270.00], ["M9", 87.36, 270.00], ["M9", 147.36, 270.00],
+    ["M9", 207.36, 270.00], ["M9", 267.36, 270.00], ["M9", 327.36, 270.00], ["M9", 387.36, 270.00], ["M9", 447.36, 270.00],
+    ["M9", 507.36, 270.00], ["M9", 567.36, 270.00], ["M9", 627.36, 270.00], ["M9", 687.36, 270.00], ["M9", 747.36, 270.00],
+    ["M9", 27.36, 330.00], ["M9", 87.36, 330.00], ["M9", 147.36, 330.00], ["M9", 207.36, 330.00], ["M9", 267.36, 330.00],
+    ["M9", 327.36, 330.00], ["M9", 387.36, 330.00], ["M9", 447.36, 330.00], ["M9", 507.36, 330.00], ["M9", 567.36, 330.00],
+    ["M9", 627.36, 330.00], ["M9", 687.36, 330.00], ["M9", 747.36, 330.00], ["M9", 27.36, 390.00], ["M9", 87.36, 390.00],
+    ["M9", 147.36, 390.00], ["M9", 207.36, 390.00], ["M9", 267.36, 390.00], ["M9", 327.36, 390.00], ["M9", 387.36, 390.00],
+    ["M9", 447.36, 390.00], ["M9", 507.36, 390.00], ["M9", 567.36, 390.00], ["M9", 627.36, 390.00], ["M9", 687.36, 390.00],
+    ["M9", 747.36, 390.00], ["M9", 27.36, 450.00], ["M9", 87.36, 450.00], ["M9", 147.36, 450.00], ["M9", 207.36, 450.00],
+    ["M9", 267.36, 450.00], ["M9", 327.36, 450.00], ["M9", 387.36, 450.00], ["M9", 447.36, 450.00], ["M9", 507.36, 450.00],
+    ["M9", 567.36, 450.00], ["M9", 627.36, 450.00], ["M9", 687.36, 450.00], ["M9", 747.36, 450.00], ["M9", 27.36, 510.00],
+    ["M9", 87.36, 510.00], ["M9", 147.36, 510.00], ["M9", 207.36, 510.00], ["M9", 267.36, 510.00], ["M9", 327.36, 510.00],
+    ["M9", 387.36, 510.00], ["M9", 447.36, 510.00], ["M9", 507.36, 510.00], ["M9", 567.36, 510.00], ["M9", 627.36, 510.00],
+    ["M9", 687.36, 510.00], ["M9", 747.36, 510.00], ["M9", 27.36, 570.00], ["M9", 87.36, 570.00], ["M9", 147.36, 570.00],
+    ["M9", 207.36, 570.00], ["M9", 267.36, 570.00], ["M9", 327.36, 570.00], ["M9", 387.36, 570.00], ["M9", 447.36, 570.00],
+    ["M9", 507.36, 570.00], ["M9", 567.36, 570.00], ["M9", 627.36, 570.00], ["M9", 687.36, 570.00], ["M9", 747.36, 570.00]
+]
+sources.VSS = [
+    ["M9", 24.16, 60.00], ["M9", 84.16, 60.00], ["M9", 144.16, 60.00], ["M9", 204.16, 60.00], ["M9", 264.16, 60.00],
+    ["M9", 324.16, 60.00], ["M9", 384.16, 60.00], ["M9", 444.16, 60.00], ["M9", 504.16, 60.00], ["M9", 564.16, 60.00],
+    ["M9", 624.16, 60.00], ["M9", 684.16, 60.00], ["M9", 744.16, 60.00], ["M9", 24.16, 120.00], ["M9", 84.16, 120.00],
+    ["M9", 144.16, 120.00], ["M9", 204.16, 120.00], ["M9", 264.16, 120.00], ["M9", 324.16, 120.00], ["M9", 384.16, 120.00],
+    ["M9", 444.16, 120.00], ["M9", 504.16, 120.00], ["M9", 564.16, 120.00], ["M9", 624.16, 120.00], ["M9", 684.16, 120.00],
+    ["M9", 744.16, 120.00], ["M9", 24.16, 180.00], ["M9", 84.16, 180.00], ["M9", 144.16, 180.00], ["M9", 204.16, 180.00],
+    ["M9", 264.16, 180.00], ["M9", 324.16, 180.00], ["M9", 384.16, 180.00], ["M9", 444.16, 180.00], ["M9", 504.16, 180.00],
+    ["M9", 564.16, 180.00], ["M9", 624.16, 180.00], ["M9", 684.16, 180.00], ["M9", 744.16, 180.00], ["M9", 24.16, 240.00],
+    ["M9", 84.16, 240.00], ["M9", 144.16, 240.00], ["M9", 204.16, 240.00], ["M9", 264.16, 240.00], ["M9", 324.16, 240.00],
+    ["M9", 384.16, 240.00], ["M9", 444.16, 240.00], ["M9", 504.16, 240.00], ["M9", 564.16, 240.00], ["M9", 624.16, 240.00],
+    ["M9", 684.16, 240.00], ["M9", 744.16, 240.00], ["M9", 24.16, 300.00], ["M9", 84.16, 300.00], ["M9", 144.16, 300.00],
+    ["M9", 204.16, 300.00], ["M9", 264.16, 300.00], ["M9", 324.16, 300.00], ["M9", 384.16, 300.00], ["M9", 444.16, 300.00],
+    ["M9", 504.16, 300.00], ["M9", 564.16, 300.00], ["M9", 624.16, 300.00], ["M9", 684.16, 300.00], ["M9", 744.16, 300.00],
+    ["M9", 24.16, 360.00], ["M9", 84.16, 360.00], ["M9", 144.16, 360.00], ["M9", 204.16, 360.00], ["M9", 264.16, 360.00],
+    ["M9", 324.16, 360.00], ["M9", 384.16, 360.00], ["M9", 444.16, 360.00], ["M9", 504.16, 360.00], ["M9", 564.16, 360.00],
+    ["M9", 624.16, 360.00], ["M9", 684.16, 360.00], ["M9", 744.16, 360.00], ["M9", 24.16, 420.00], ["M9", 84.16, 420.00],
+    ["M9", 144.16, 420.00], ["M9", 204.16, 420.00], ["M9", 264.16, 420.00], ["M9", 324.16, 420.00], ["M9", 384.16, 420.00],
+    ["M9", 444.16, 420.00], ["M9", 504.16, 420.00], ["M9", 564.16, 420.00], ["M9", 624.16, 420.00], ["M9", 684.16, 420.00],
+    ["M9", 744.16, 420.00], ["M9", 24.16, 480.00], ["M9", 84.16, 480.00], ["M9", 144.16, 480.00], ["M9", 204.16, 480.00],
+    ["M9", 264.16, 480.00], ["M9", 324.16, 480.00], ["M9", 384.16, 480.00], ["M9", 444.16, 480.00], ["M9", 504.16, 480.00],
+    ["M9", 564.16, 480.00], ["M9", 624.16, 480.00], ["M9", 684.16, 480.00], ["M9", 744.16, 480.00], ["M9", 24.16, 540.00],
+    ["M9", 84.16, 540.00], ["M9", 144.16, 540.00], ["M9", 204.16, 540.00], ["M9", 264.16, 540.00], ["M9", 324.16, 540.00],
+    ["M9", 384.16, 540.00], ["M9", 444.16, 540.00], ["M9", 504.16, 540.00], ["M9", 564.16, 540.00], ["M9", 624.16, 540.00],
+    ["M9", 684.16, 540.00], ["M9", 744.16, 540.00], ["M9", 24.16, 600.00], ["M9", 84.16, 600.00], ["M9", 144.16, 600.00],
+    ["M9", 204.16, 600.00], ["M9", 264.16, 600.00], ["M9", 324.16, 600.00], ["M9", 384.16, 600.00], ["M9", 444.16, 600.00],
+    ["M9", 504.16, 600.00], ["M9", 564.16, 600.00], ["M9", 624.16, 600.00], ["M9", 684.16, 600.00], ["M9", 744.16, 600.00]
+]
+
 [[macro]]
 name = "zdec_engine"
 lef = "$build/zdec_engine/abstract/zdec_engine.lef"
