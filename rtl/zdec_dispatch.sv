@@ -162,8 +162,8 @@ module zdec_dispatch
   end
 
   // ENGINE CHOICE
-  // The holder of the dictionary wins if it has a free slot, else the engine
-  // with the fewest held records, the lowest number on a tie.
+  // A held dictionary goes only to its holder, which may have to free a slot first. Any other
+  // dictionary goes to the engine with the fewest held records, the lowest number on a tie.
   logic [ENGINES-1:0] engine_free;
   logic [ENGINES-1:0] engine_holds;
   logic               pick_found;
@@ -200,7 +200,8 @@ module zdec_dispatch
         least_count = held_count[e];
       end
     end
-    if (holder_found) begin
+    if (engine_holds != '0) begin
+      pick_found  = holder_found;
       pick_engine = holder_engine;
     end
   end
