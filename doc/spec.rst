@@ -1128,18 +1128,17 @@ not yet fixed. Each stays listed until a run shows it closed.
 
 - An engine fed only one-stream records is bound by the sequence decoder at two cycles a sequence
   and gives about 17.5 bytes a cycle for four engines in the model, against 20.
-- The workload's sustained figure is 20.35 at seed 1, a margin of about 2%. Seed 6 gives 19.75,
-  because one engine ends its run with two one-stream records in a row.
-- ``PERF_FILL_MAX`` reads 767 or saturates and ``PERF_MRD_MAX`` reads up to 21 cycles in the
-  directed, reload and reset runs of the testbench. The 264- and 8-cycle bounds are met on the
-  workload (262 and 7). The cause has not been analysed, and no testbench check holds these
-  registers to the bounds outside the workload.
+- The workload gives 19.81 bytes a cycle at seed 1 and 19.48 to 19.92 over seeds 1 to 8, against
+  the target of 20. Until commit 06ace08 the dispatcher sent a descriptor for a held dictionary to
+  another engine when the holder had three records, which the Dispatcher section forbids. Two to
+  four engines then read one bank, and the round-robin arbiters stretched fill passes to 510, 767
+  and 1,024 cycles and match reads to 21 cycles (the high ``PERF_FILL_MAX`` and ``PERF_MRD_MAX``
+  readings outside the workload). That dispatch gave 20.30 to 20.51 on the workload. With the
+  holder rule enforced every testbench run stays within 262 and 7 cycles, but a descriptor that
+  waits for its full holder also holds up the descriptors behind it.
 - From a random start state, one run of the minimum-length reset test (seed 2) saw a completion
   for a tag that was not outstanding. The same test passes from other seeds and from the
   all-zero start. The cause has not been found.
-- A bad Huffman stream in a record whose sequences section uses ``FSE_Compressed_Mode`` completes
-  as SOFTWARE in the RTL, which follows the order of checks above, and as CORRUPT in the
-  reference model, which decodes the literals first.
 - The one-stream decoder's second-symbol lookup runs from copy 0's table to the address pins of
   copies 1 to 3, and after routing it misses the clock by 68 ps.
 - The top's detailed route has not converged: 3,218 router markers remained after 43 minutes,

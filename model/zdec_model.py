@@ -540,7 +540,8 @@ def _huffman_stream(data, count, table):
     return bytes(symbols), lengths
 
 
-def _decode_literals(block, position, end, loaded, result):
+def _literals_section(block, position, end, result):
+    """Raw or RLE literals, or the Huffman streams as (data, count), and the section end."""
     kind, regenerated, compressed, streams, position = _literals_header(block, position, end)
     if regenerated > MAX_RECORD:
         raise Corrupt()
@@ -548,21 +549,18 @@ def _decode_literals(block, position, end, loaded, result):
         result.literal_mode = "raw"
         if position + regenerated > end:
             raise Corrupt()
-        return block[position:position + regenerated], position + regenerated
+        return block[position:position + regenerated], [], position + regenerated
     if kind == LIT_RLE:
         result.literal_mode = "rle"
         if position + 1 > end:
             raise Corrupt()
-        return bytes([block[position]]) * regenerated, position + 1
+        return bytes([block[position]]) * regenerated, [], position + 1
     result.literal_mode = "treeless%d" % streams
     section_end = position + compressed
     if section_end > end:
         raise Corrupt()
     if streams == 1:
-        symbols, lengths = _huffman_stream(block[position:section_end], regenerated,
-                                           loaded.huffman)
-        result.streams = [lengths]
-        return symbols, section_end
+        return b"", [(block[position:section_end], regenerated)], section_end
     if compressed < 6 or regenerated < 6:
         raise Corrupt()
     sizes = [int.from_bytes(block[position + 2 * k:position + 2 * k + 2], "little")
@@ -574,14 +572,21 @@ def _decode_literals(block, position, end, loaded, result):
     counts = [per_stream] * 3 + [regenerated - 3 * per_stream]
     if counts[3] < 0:
         raise Corrupt()
-    literals = bytearray()
+    parts = []
     start = position + 6
     for size, count in zip(sizes, counts):
-        symbols, lengths = _huffman_stream(block[start:start + size], count, loaded.huffman)
+        parts.append((block[start:start + size], count))
+        start += size
+    return b"", parts, section_end
+
+
+def _huffman_literals(parts, table, result):
+    literals = bytearray()
+    for data, count in parts:
+        symbols, lengths = _huffman_stream(data, count, table)
         literals += symbols
         result.streams.append(lengths)
-        start += size
-    return bytes(literals), section_end
+    return bytes(literals)
 
 
 def _sequence_table(mode, rle_symbol, repeat_table, repeat_log, predefined, predefined_log):
@@ -592,8 +597,8 @@ def _sequence_table(mode, rle_symbol, repeat_table, repeat_log, predefined, pred
     return repeat_table, repeat_log
 
 
-def _decode_sequences(block, position, end, loaded, result):
-    """Decoded sequences, each flagged when a stream fault falls in its decode step."""
+def _sequences_header(block, position, end, loaded, result):
+    """Sequence count, the three tables and the bitstream, or a count of 0."""
     if position >= end:
         raise Corrupt()
     first = block[position]
@@ -613,7 +618,7 @@ def _decode_sequences(block, position, end, loaded, result):
     if count == 0:
         if position != end:
             raise Corrupt()
-        return []
+        return 0, None, None
     if position >= end:
         raise Corrupt()
     modes_byte = block[position]
@@ -642,6 +647,14 @@ def _decode_sequences(block, position, end, loaded, result):
     stream = BackwardStream(block[position:end])
     if not stream.valid:
         raise Corrupt()
+    return count, (ll_table, ll_log, of_table, of_log, ml_table, ml_log), stream
+
+
+def _decode_sequences(count, tables, stream):
+    """Decoded sequences, each flagged when a stream fault falls in its decode step."""
+    if count == 0:
+        return []
+    ll_table, ll_log, of_table, of_log, ml_table, ml_log = tables
     ll_state = stream.read(ll_log)
     of_state = stream.read(of_log)
     ml_state = stream.read(ml_log)
@@ -696,10 +709,15 @@ def decode_block(record, loaded, capacity, window_check=False):
     if block_type == BLOCK_RAW:
         return _emit_plain(result, record[3:], limit)
 
+    # Check both section headers before decoding any Huffman stream. A bad stream in a record
+    # whose sequences section is FSE_Compressed then gives SOFTWARE, as the header parser does.
     try:
-        literals, position = _decode_literals(record, 3, len(record), loaded, result)
+        literals, parts, position = _literals_section(record, 3, len(record), result)
+        count, tables, stream = _sequences_header(record, position, len(record), loaded, result)
+        if parts:
+            literals = _huffman_literals(parts, loaded.huffman, result)
         result.literals = literals
-        sequences = _decode_sequences(record, position, len(record), loaded, result)
+        sequences = _decode_sequences(count, tables, stream)
     except Software:
         result.status = SOFTWARE
         return result

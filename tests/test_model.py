@@ -233,6 +233,37 @@ def test_sequence_stream_rules():
     assert (result.status, result.count) == (model.CORRUPT, 14)
 
 
+def test_sequences_header_comes_before_huffman_streams():
+    image = loaded(0)
+    literals = assets.record(0, 4, 600)
+    codes = model.huffman_codes(image.huffman)
+    payload = enc.pack_backward([codes[symbol] for symbol in literals] + [(0, 1)])
+    header = model.LIT_TREELESS | (len(literals) << 4) | (len(payload) << 14)
+    broken = header.to_bytes(3, "little") + payload
+    good = enc.sequences_section([enc.Seq(10, 10, 40 + 3)], image, (0, 0, 0))
+    assert decode(enc.compressed_block(broken, good)).status == model.CORRUPT
+
+    # An FSE_Compressed mode in any of the three fields wins over the bad stream
+    for modes_byte in (0x80, 0x20, 0x08):
+        fse = bytearray(good)
+        fse[1] = modes_byte
+        assert decode(enc.compressed_block(broken, bytes(fse))).status == model.SOFTWARE
+
+    # The same with one extra bit in the fourth stream of a four-stream section
+    share = (len(literals) + 3) // 4
+    parts = [literals[k * share:(k + 1) * share] for k in range(4)]
+    fields = [[codes[symbol] for symbol in part] for part in parts]
+    fields[3].append((0, 1))
+    payloads = [enc.pack_backward(items) for items in fields]
+    body = b"".join(len(p).to_bytes(2, "little") for p in payloads[:3]) + b"".join(payloads)
+    header = model.LIT_TREELESS | (1 << 2) | (len(literals) << 4) | (len(body) << 14)
+    four = header.to_bytes(3, "little") + body
+    fse = bytearray(good)
+    fse[1] = 0x80
+    assert decode(enc.compressed_block(four, good)).status == model.CORRUPT
+    assert decode(enc.compressed_block(four, bytes(fse))).status == model.SOFTWARE
+
+
 def test_four_streams_need_six_literals():
     image = loaded(0)
     codes = model.huffman_codes(image.huffman)
