@@ -59,7 +59,17 @@ body = re.sub(r"\boutput(\s*\[\d+:\d+\])?\s+scan_out\s*;", r"wire\1 scan_out;", 
 body = re.sub(r"^\s*\S+ \S+ \(\);\n", "", body, flags=re.M)
 open(target, "w").write(text[:start] + header + body + text[end:])
 PYTHON
+
+# STAGES
+# Every stage netlist gets the black boxes' declarations appended. The checker drops the
+# whole ladder of stages when one of them instantiates a module that none defines, and
+# without the ladder it did not find the top's register pairing behind the scan cells.
 cp -r "$stages" "$work/in/stages"
+if [ -s "$work/in/ref.v.boxes" ]; then
+    for stage in "$work"/in/stages/*.v; do
+        cat "$work/in/ref.v.boxes" >> "$stage"
+    done
+fi
 
 # JOB
 # An x of the RTL (an index past a memory's end, say) may take any value in the netlist,
@@ -69,7 +79,8 @@ if grep -qE "^(x|undriven|full_case|parallel_case) " "$work/in/findings.txt"; th
     golden_x=dont_care
 fi
 clock_list=$(printf "'%s', " $clocks)
-# Resets are active low. Four ticks also clear the top's two-flop reset synchronizers.
+# Resets are active low. The engine's proof starts after four ticks of reset. With two
+# clocks the checker counts no reset tick, so the top's proof starts from any state.
 reset_list=$(printf "%s: 0, " $resets)
 control=""
 if [ "$(echo $clocks | wc -w)" -gt 1 ]; then
