@@ -96,5 +96,17 @@ one level (the top's count leaves out the four engines). A dash means the stage 
      - 386 (M4 spacing and width); LVS pass
      - 97,637
      - -
+   * - equiv-1
+     - zdec_top
+     - 68f3fa3
+     - clock tree, proven equivalent to the RTL
+     - +1.4
+     - 0.00
+     - +10.0
+     - -
+     - -
+     - 82,070
+     - 309,618
 
-The records are in this folder: ``place-2.rst``, ``place-3.rst``, ``route-1.rst``, ``signoff-1.rst``.
+The records are in this folder: ``place-2.rst``, ``place-3.rst``, ``route-1.rst``, ``signoff-1.rst``,
+``equiv-1.rst``.
