@@ -240,3 +240,30 @@ ir-split: $(ENGINE)/6_final.odb $(TOP)/$(TOP_LAST).odb
 	$(call run_layout,$(ENGINE_ENV) IR_STAGE=6_final,flow/ir_split.tcl,$(ENGINE)/ir_split.log)
 	$(call run_layout,$(TOP_ENV) IR_STAGE=$(TOP_LAST) ENGINE_IR_REPORT=$(ENGINE)/ir_split.rpt IR_SOURCES=signoff/zdec_top.toml,flow/ir_split.tcl,$(TOP)/ir_split.log)
 	python3 flow/check_ir.py --engine $(ENGINE)/ir_split.rpt --top $(TOP)/ir_split.rpt --out $(BUILD)/ir_split.txt
+
+# FLAT TIMING
+# Both levels' routed netlists and parasitics are timed as one design under the top's
+# constraints, in one session for each corner and mode. FLAT_TOP=5_cts times the top's
+# clock-tree netlist without parasitics while the top is not routed. Such a run is for
+# development only, and its figures are no verdict.
+.PHONY: flat-timing
+FLAT = $(BUILD)/flat
+FLAT_TOP ?= 6_final
+FLAT_ENV = RESULTS_DIR=$(FLAT) ENGINES="u_engine0 u_engine1 u_engine2 u_engine3" ENGINE_MACROS="$(ENGINE_MACROS)" \
+    ENGINE_NETLIST=$(ENGINE)/6_final.v ENGINE_SPEF=$(ENGINE)/6_final.spef TOP_NETLIST=$(TOP)/$(FLAT_TOP).v \
+    TOP_SPEF=$(if $(filter 6_final,$(FLAT_TOP)),$(TOP)/6_final.spef,none)
+
+# $(call flat_session,corner,mode,libraries)
+define flat_session
+	$(call run_layout,$(FLAT_ENV) CORNER=$(1) MODE=$(2) SDC=constraints/zdec_top.$(2).sdc \
+	    LIB_FILES="$(3) $(ENGINE_MACRO_LIBS) $(TOP_MACRO_LIBS)",flow/flat_timing.tcl,$(FLAT)/$(1)_$(2).log)
+endef
+
+flat-timing: $(ENGINE)/6_final.odb $(TOP)/$(FLAT_TOP).odb
+	mkdir -p $(FLAT)
+	rm -f $(FLAT)/*.summary
+	$(call flat_session,SS,func,$(SLOW_LIBS))
+	$(call flat_session,SS,shift,$(SLOW_LIBS))
+	$(call flat_session,FF,func,$(FAST_LIBS))
+	$(call flat_session,FF,shift,$(FAST_LIBS))
+	python3 flow/check_flat.py --results $(FLAT) $(if $(filter 6_final,$(FLAT_TOP)),,--development)
