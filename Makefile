@@ -9,7 +9,7 @@ design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(op
 ENGINE_RTL ?= $(call design_files,zdec_engine)
 TOP_RTL ?= $(call design_files,zdec_top)
 
-.PHONY: all synth floorplan scan place cts route final views abstract pictures check-floorplan early equiv equiv-engine equiv-top ci-flow clean FORCE
+.PHONY: all synth floorplan scan place cts route final views abstract pictures check-floorplan early equiv equiv-engine equiv-top ci-flow signoff clean FORCE
 all: views pictures check-floorplan
 
 synth: $(ENGINE)/1_synth.v $(TOP)/1_synth.v
@@ -267,3 +267,28 @@ flat-timing: $(ENGINE)/6_final.odb $(TOP)/$(FLAT_TOP).odb
 	$(call flat_session,FF,func,$(FAST_LIBS))
 	$(call flat_session,FF,shift,$(FAST_LIBS))
 	python3 flow/check_flat.py --results $(FLAT) $(if $(filter 6_final,$(FLAT_TOP)),,--development)
+
+# SIGN-OFF
+# Every level from a clean checkout to GDS, the sign-off command on each level, engine
+# first, then our own checks. Each step runs even when one before it fails, and the target
+# fails if any did. It runs outside CI; a whole sign-off run takes hours.
+.PHONY: signoff
+SIGNOFF_JOBS ?= 8
+SIGNOFF_OUT = $(BUILD)/signoff
+
+signoff:
+	@failed=0; \
+	$(MAKE) --no-print-directory views pictures || failed=1; \
+	for level in zdec_engine zdec_top; do \
+	    signoff run signoff/$$level.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/$$level \
+	        > $(SIGNOFF_OUT).$$level.log 2>&1; \
+	    tail -1 $(SIGNOFF_OUT).$$level.log; \
+	    tail -1 $(SIGNOFF_OUT).$$level.log | grep -q "^SIGNOFF PASS" || failed=1; \
+	done; \
+	for check in check-floorplan scan-shift scan-shift-negative flat-timing ir-split; do \
+	    $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; failed=1; }; \
+	done; \
+	python3 scripts/vt_share.py $(ENGINE)/6_final.v $(TOP)/6_final.v || failed=1; \
+	tests/reset_xcheck/run.sh || failed=1; \
+	echo "signoff: $$([ $$failed = 0 ] && echo pass || echo FAIL)"; \
+	exit $$failed
