@@ -1134,8 +1134,19 @@ not yet fixed. Each stays listed until a run shows it closed.
   four engines then read one bank, and the round-robin arbiters stretched fill passes to 510, 767
   and 1,024 cycles and match reads to 21 cycles (the high ``PERF_FILL_MAX`` and ``PERF_MRD_MAX``
   readings outside the workload). That dispatch gave 20.30 to 20.51 on the workload. With the
-  holder rule enforced every testbench run stays within 262 and 7 cycles, but a descriptor that
-  waits for its full holder also holds up the descriptors behind it.
+  holder rule enforced every testbench run stays within 262 and 7 cycles.
+
+  The wait of the head for a full holder is not what costs the margin. At seed 1 the head waits on
+  a full holder in 8,303 of the 11,085 cycles in which any engine holds a record, and another
+  engine has a free slot in 1,494 of them, but no engine is ever left without a record during such
+  a wait. A trial with a queue of two descriptors for each engine, which lets the head pass a full
+  holder, gave 19.60 to 19.97 over seeds 1 to 8. Engine 1, which holds dictionaries 2 and 3, takes
+  840 cycles a record in every run with or without the queues, against 761 to 801 on the others,
+  and the holder rule sends every record of those two dictionaries to it. The steady-state figure
+  ends with engine 1's last completion, so it stays near 4 x 4,096 / 840 bytes a cycle whatever
+  the dispatch order. The earlier dispatch won its margin by moving records of dictionaries 2 and
+  3 onto other engines, which brought engine 1 down to 775 to 813 cycles a record. Under the
+  holder rule the target needs a shorter record time in the engine.
 - From a random start state, one run of the minimum-length reset test (seed 2) saw a completion
   for a tag that was not outstanding. The same test passes from other seeds and from the
   all-zero start. The cause has not been found.
