@@ -4,6 +4,8 @@ include tools/tools.mk
 BUILD ?= build
 ENGINE = $(BUILD)/zdec_engine
 TOP = $(BUILD)/zdec_top
+ENGINE_VIEW = $(ENGINE)/abstract/zdec_engine
+TOP_VIEW = $(TOP)/abstract/zdec_top
 
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
 ENGINE_RTL ?= $(call design_files,zdec_engine)
@@ -19,12 +21,12 @@ place: $(ENGINE)/4_place.odb $(TOP)/4_place.odb
 cts: $(ENGINE)/5_cts.odb $(TOP)/5_cts.odb
 route: $(ENGINE)/6_route.odb $(TOP)/6_route.odb
 final: $(ENGINE)/6_final.odb $(TOP)/6_final.odb
-abstract: $(ENGINE_VIEW).lef
+abstract: $(ENGINE_VIEW).lef $(TOP_VIEW).lef
 pictures: $(ENGINE)/6_final.png $(TOP)/6_final.png
 
-# Hand-off views of each level: GDS, netlist, parasitics and constraints, and the
-# engine's abstract and timing views.
-views: $(ENGINE)/6_final.gds $(TOP)/6_final.gds $(ENGINE_VIEW).lef
+# Hand-off views of each level: GDS, netlist, parasitics and constraints, and each
+# level's abstract and timing views.
+views: $(ENGINE)/6_final.gds $(TOP)/6_final.gds $(ENGINE_VIEW).lef $(TOP_VIEW).lef
 
 # CONTENT KEYS
 # A stage reruns when the content of its inputs changes, not their dates. Each key is a
@@ -36,6 +38,8 @@ define content_key
 endef
 
 SYNTH_FILES = tools/synth.tcl flow/settings.mk tools/tools.mk
+# A level's own scripts: its routing settings belong to the route stage, the rest to the floorplan.
+level_files = $(if $(filter route,$(2)),$(wildcard flow/$(1)/route.tcl),$(filter-out %/route.tcl,$(wildcard flow/$(1)/*.tcl)))
 LAYOUT_FILES = flow/setup.tcl $(wildcard tools/hooks/*.tcl)
 CELL_LAYOUTS = $(foreach flavour,$(FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
 
@@ -44,7 +48,6 @@ SLOW_LIBS = $(call std_libs,SS)
 FAST_LIBS = $(call std_libs,FF)
 ENGINE_MACRO_LIBS = $(foreach macro,$(ENGINE_MACROS),$(LIB_DIR)/$(macro).lib)
 TOP_MACRO_LIBS = $(foreach macro,$(TOP_MACROS),$(LIB_DIR)/$(macro).lib)
-ENGINE_VIEW = $(ENGINE)/abstract/zdec_engine
 SYNTH_DONT_USE = SDF* $(DONT_USE)
 
 ENGINE_LEFS = $(STD_LEFS) $(foreach macro,$(ENGINE_MACROS),$(LEF_DIR)/$(macro).lef)
@@ -68,7 +71,7 @@ $(ENGINE)/1_synth.key: FORCE $(ENGINE_RTL) constraints/zdec_engine.func.sdc $(SY
 $(ENGINE)/1_synth.v: $(ENGINE)/1_synth.key
 	$(call run_synthesis,zdec_engine,$(ENGINE_RTL),constraints/zdec_engine.func.sdc,$(SLOW_LIBS) $(ENGINE_MACRO_LIBS),,$(ENGINE))
 
-$(ENGINE)/2_floorplan.key: FORCE $(ENGINE)/1_synth.key flow/floorplan.tcl $(wildcard flow/engine/*.tcl) $(LAYOUT_FILES)
+$(ENGINE)/2_floorplan.key: FORCE $(ENGINE)/1_synth.key flow/floorplan.tcl $(call level_files,engine,floorplan) $(LAYOUT_FILES)
 	$(content_key)
 
 $(ENGINE)/2_floorplan.odb: $(ENGINE)/2_floorplan.key | $(ENGINE)/1_synth.v
@@ -92,7 +95,7 @@ $(ENGINE)/5_cts.key: FORCE $(ENGINE)/4_place.key flow/cts.tcl
 $(ENGINE)/5_cts.odb: $(ENGINE)/5_cts.key | $(ENGINE)/4_place.odb
 	$(call run_layout,$(ENGINE_CLOCKED_ENV),flow/cts.tcl,$(ENGINE)/5_cts.log)
 
-$(ENGINE)/6_route.key: FORCE $(ENGINE)/5_cts.key flow/route.tcl
+$(ENGINE)/6_route.key: FORCE $(ENGINE)/5_cts.key flow/route.tcl $(call level_files,engine,route)
 	$(content_key)
 
 $(ENGINE)/6_route.odb: $(ENGINE)/6_route.key | $(ENGINE)/5_cts.odb
@@ -124,7 +127,7 @@ $(TOP)/1_synth.key: FORCE $(TOP_RTL) $(ENGINE)/abstract.key constraints/zdec_top
 $(TOP)/1_synth.v: $(TOP)/1_synth.key | $(ENGINE_VIEW).lef
 	$(call run_synthesis,zdec_top,$(TOP_RTL),constraints/zdec_top.func.sdc,$(SLOW_LIBS) $(ENGINE_VIEW)_SS.lib $(TOP_MACRO_LIBS),zdec_engine,$(TOP))
 
-$(TOP)/2_floorplan.key: FORCE $(TOP)/1_synth.key flow/floorplan.tcl $(wildcard flow/top/*.tcl) $(LAYOUT_FILES)
+$(TOP)/2_floorplan.key: FORCE $(TOP)/1_synth.key flow/floorplan.tcl $(call level_files,top,floorplan) $(LAYOUT_FILES)
 	$(content_key)
 
 $(TOP)/2_floorplan.odb: $(TOP)/2_floorplan.key | $(TOP)/1_synth.v
@@ -148,7 +151,7 @@ $(TOP)/5_cts.key: FORCE $(TOP)/4_place.key flow/cts.tcl
 $(TOP)/5_cts.odb: $(TOP)/5_cts.key | $(TOP)/4_place.odb
 	$(call run_layout,$(TOP_CLOCKED_ENV),flow/cts.tcl,$(TOP)/5_cts.log)
 
-$(TOP)/6_route.key: FORCE $(TOP)/5_cts.key flow/route.tcl
+$(TOP)/6_route.key: FORCE $(TOP)/5_cts.key flow/route.tcl $(call level_files,top,route)
 	$(content_key)
 
 $(TOP)/6_route.odb: $(TOP)/6_route.key | $(TOP)/5_cts.odb
@@ -163,6 +166,14 @@ $(TOP)/6_final.odb: $(TOP)/6_final.key | $(TOP)/6_route.odb
 # The engine's routed GDS goes into the top's.
 $(TOP)/6_final.gds: $(TOP)/6_final.odb $(ENGINE)/6_final.gds flow/gds.py
 	$(call run_gds,$(TOP)/6_final.def,$(TOP_LEFS),$(CELL_LAYOUTS) $(ENGINE)/6_final.gds,$@,$(TOP)/gds.log)
+
+$(TOP)/abstract.key: FORCE $(TOP)/6_final.key flow/abstract.tcl
+	$(content_key)
+
+$(TOP_VIEW).lef: $(TOP)/abstract.key | $(TOP)/6_final.odb
+	$(call run_layout,$(TOP_ENV) LIB_FILES="$(FAST_LIBS) $(ENGINE_VIEW)_FF.lib $(TOP_MACRO_LIBS)" CORNER=FF,flow/abstract.tcl,$(TOP)/abstract_FF.log)
+	$(call run_layout,$(TOP_ENV) LIB_FILES="$(call std_libs,TT) $(ENGINE_VIEW)_TT.lib $(TOP_MACRO_LIBS)" CORNER=TT,flow/abstract.tcl,$(TOP)/abstract_TT.log)
+	$(call run_layout,$(TOP_ENV) CORNER=SS,flow/abstract.tcl,$(TOP)/abstract_SS.log)
 
 # PICTURES
 $(ENGINE)/%.png: $(ENGINE)/%.odb flow/picture.tcl
@@ -184,9 +195,7 @@ early: $(ENGINE)/4_place.odb $(TOP)/4_place.odb
 
 # The last netlist of each level against its RTL, with scan held off. The engine is a
 # black box at the top.
-# The top's detailed route has not converged yet, so its last netlist is the clock
-# tree's until it does.
-TOP_LAST ?= 5_cts
+TOP_LAST ?= 6_final
 
 equiv: equiv-engine equiv-top
 
@@ -196,7 +205,7 @@ equiv-engine: $(ENGINE)/6_final.odb
 equiv-top: $(TOP)/$(TOP_LAST).odb
 	$(call run_equivalence,zdec_top,$(TOP)/equiv,$(TOP)/$(TOP_LAST).v,$(TOP)/synth/stages,clk reg_clk,rst_n reg_rst_n,$(SLOW_LIBS) $(TOP_MACRO_LIBS),zdec_engine,$(TOP_RTL))
 
-# CI: the engine at full size through routing, the top as far as it goes, then the gates. Each step runs even when
+# CI: both levels at full size through routing, then the gates. Each step runs even when
 # one before it fails, and the target fails if any did.
 ci-flow:
 	@start=$$(date +%s); failed=0; \

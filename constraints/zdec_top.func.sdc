@@ -81,9 +81,14 @@ set_false_path -setup -to [get_ports scan_out*]
 
 # ASYNCHRONOUS INPUTS
 # Both resets are asynchronous at the pins and enter two-flop synchronizers, so they keep
-# a one-period bound and no hold check.
+# a one-period bound and no hold check. Each also gets an input delay on its own clock,
+# without which the layout tool leaves the synchronizer's first stage untimed.
+set_input_delay {*}$core_outside -max 0 [get_ports rst_n]
+set_input_delay {*}$core_outside -min 0 [get_ports rst_n]
 set_max_delay 833 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
+set_input_delay {*}$reg_outside -max 1500 [get_ports reg_rst_n]
+set_input_delay {*}$reg_outside -min 0 [get_ports reg_rst_n]
 set_max_delay 3333 -ignore_clock_latency -from [get_ports reg_rst_n]
 set_false_path -hold -from [get_ports reg_rst_n]
 

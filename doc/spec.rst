@@ -1152,10 +1152,14 @@ not yet fixed. Each stays listed until a run shows it closed.
   all-zero start. The cause has not been found.
 - The one-stream decoder's second-symbol lookup runs from copy 0's table to the address pins of
   copies 1 to 3, and after routing it misses the clock by 68 ps.
-- The top's detailed route has not converged: 3,218 router markers remained after 43 minutes,
-  2,338 of them in one 40 x 40 um area of the content crossbar's channel.
-- The top's registers on port paths spread about 90 ps around their mean clock arrival after
-  the clock tree, against the 30 ps that sign-off allows on this kit.
+- After routing, the top misses the clock by 19.7 ps (7.1 ps with the parasitics read before
+  the constraints, as sign-off reads them) on input paths into the read master's port registers.
+  The tree clocks those registers 7 to 32 ps before the mean clock arrival at the slow corner,
+  which is 1.7 ps outside the 30 ps that sign-off allows on this kit. By the placement estimate
+  at the clock tree the same registers were 3 ps early to 23 ps late, so the tree cannot be
+  corrected from that estimate.
+- Six top inputs are never read (``desc_data[127:123]``, reserved, and ``axi_rd_rlast``), and the
+  layout tool counts them as unconstrained endpoints.
 - The static IR drop misses its split on both levels (``make ir-split`` on the engine's final
   layout and the top's clock-tree database, estimated currents). The engine drops 1.59% on VDD
   and 1.90% on VSS against 0.5%, the top 4.41% and 4.84% against 2.0%, so the sums are 6.00% and

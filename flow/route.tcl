@@ -2,7 +2,12 @@ source [file dirname [info script]]/setup.tcl
 load_clocked_stage 5_cts
 
 # GLOBAL ROUTE
-# The routing layers and their adjustments stay as the floorplan set them.
+# The routing layers stay as the floorplan set them. A level may keep part of each layer
+# back from the global router in a file of its own.
+set level_settings [file dirname [info script]]/$::env(LEVEL)/route.tcl
+if {[file exists $level_settings]} {
+    source $level_settings
+}
 global_route -congestion_report_file $results/6_congestion.rpt -verbose
 write_guides $results/6_route.guide
 

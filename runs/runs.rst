@@ -107,6 +107,17 @@ one level (the top's count leaves out the four engines). A dash means the stage 
      - -
      - 82,070
      - 309,618
+   * - route-2
+     - zdec_top
+     - 68f3fa3
+     - detailed route, extracted
+     - -19.7 (sign-off order -7.1; global route -22)
+     - -0.15
+     - +9.2
+     - 712 at global route, 754 after repair
+     - 0
+     - 82,070
+     - 311,237
 
 The records are in this folder: ``place-2.rst``, ``place-3.rst``, ``route-1.rst``, ``signoff-1.rst``,
-``equiv-1.rst``.
+``equiv-1.rst``, ``route-2.rst``.

@@ -5,7 +5,7 @@ set margin 2.16                          ;# core to die, eight rows
 set south_band 60.0                      ;# AXI masters, queues, dispatcher, register block
 set partition_channel 10.0               ;# between the two partitions of a column
 set strip 12.0                           ;# edge registers beside each partition column
-set crossbar 26.0                        ;# logic channel between the banks of a pair
+set crossbar 39.0                        ;# logic channel between the banks of a pair, see below
 set pair_gap 10.0                        ;# between the content-store and context-cache pairs
 set bank_gap 2.16                        ;# between banks of a column
 set keepout_size 30.0
@@ -23,6 +23,14 @@ proc master_size {name} {
 
 lassign [master_size zdec_engine] partition_width partition_height
 lassign [master_size fakeram7_256x256] bank_width bank_height
+
+# CROSSBAR CHANNEL
+# Beside the second and third bank rows each channel carries the read data of four banks
+# north-south (1,024 nets) and the 256-bit load bus, which reaches all sixteen banks, so
+# about 1,280 nets cross it. M3, M5 and M7 give 64 vertical tracks per um, of which the
+# global router is given three quarters. At 26 um that was 1,250 tracks, below the demand,
+# and the detailed route did not converge there. At 39 um it is 1,880 tracks, and the
+# demand is about two thirds of them.
 
 # DIE
 # The spine holds four bank columns, two crossbar channels and the edge strips, and must
