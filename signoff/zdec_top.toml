@@ -13,7 +13,9 @@ name = "shift"
 sdc = ["constraints/zdec_top.shift.sdc"]
 
 # The SoC's bumps feed the top's M9 straps. Each rail has a bump every 60 um in x and y,
-# on a strap of its own net, and each VSS bump sits 30 um north of a VDD bump.
+# on a strap of its own net, and each VSS bump sits 30 um north of a VDD bump. The lists are
+# that grid written out: VDD at x = 27.36 + 60 i, y = 30 + 60 j, and VSS at x - 3.2, y + 30, on
+# M9 straps whose pitch counts from the core's corner, so the grid does not move with the die.
 [power]
 sources.VDD = [
     ["M9", 27.36, 30.00], ["M9", 87.36, 30.00], ["M9", 147.36, 30.00], ["M9", 207.36, 30.00], ["M9", 267.36, 30.00],
