@@ -85,7 +85,9 @@
       "+test=reset_clk",
       "+test=reset_reg",
       "+test=reset_min",
-      "+test=mixed +seed=7"
+      "+test=mixed +seed=7",
+      "+test=raw",
+      "+test=streams"
     ],
     "instance": "dut.u_engine0",
     "timescale": "1ns/1ps"

@@ -97,7 +97,9 @@
       "+test=reset_clk",
       "+test=reset_reg",
       "+test=reset_min",
-      "+test=mixed +seed=7"
+      "+test=mixed +seed=7",
+      "+test=raw",
+      "+test=streams"
     ],
     "timescale": "1ns/1ps"
   },

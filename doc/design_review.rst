@@ -152,7 +152,8 @@ case stays open until one runs.
        8,192, each write on its own, so streams 1 to 3 go on. S never waits for L, so there is no
        deadlock.
      - test=directed in part (two records of about 8 KB of raw literals back to back on dictionary
-       1). Four-stream literals written ahead of S are open.
+       1), test=raw (raw sections of 5,000 to 7,400 bytes back to back on every engine).
+       Four-stream literals written ahead of S are open.
    * - R19
      - Record A on engine 0 writes 4 KB, its ``done_`` comes at cycle 1,000 and its last write
        response at 1,250. Record B behind it is SOFTWARE with ``done_`` at 1,005 and would complete

@@ -1328,7 +1328,7 @@ module zdec_tb;
     check_identity();
     case (test_name)
       "workload": test_workload();
-      "directed", "errors", "reload", "mixed": test_plain();
+      "directed", "errors", "reload", "mixed", "raw", "streams": test_plain();
       "short": test_short();
       "reset_clk": test_reset_clk();
       "reset_reg": test_reset_reg();

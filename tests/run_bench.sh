@@ -21,6 +21,8 @@ runs=(
   "+test=reset_reg"
   "+test=reset_min"
   "+test=mixed +seed=7"
+  "+test=raw"
+  "+test=streams"
 )
 if [ $# -gt 0 ]; then
   selected=()

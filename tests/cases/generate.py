@@ -850,6 +850,114 @@ def build_mixed(dicts, check):
     return vectors
 
 
+def raw_literals(data, width):
+    """Raw literals section whose header takes width bytes, whatever the size."""
+    if width == 1:
+        value = model.LIT_RAW | (len(data) << 3)
+    else:
+        value = model.LIT_RAW | ({2: 1, 3: 3}[width] << 2) | (len(data) << 4)
+    return value.to_bytes(width, "little") + bytes(data)
+
+
+def build_raw(dicts, check):
+    vectors = VectorSet("raw", dicts, check, 7)
+    load_all(vectors, range(4))
+    rng = vectors.rng
+
+    def noise(count):
+        return bytes(rng.randrange(256) for _ in range(count))
+
+    def raw_record(slot, literals, width, seqs):
+        if width == 0:
+            return enc.raw_block(literals), literals
+        loaded = vectors.slots[slot]
+        section = enc.sequences_section(seqs, loaded) if seqs else b"\x00"
+        return (enc.compressed_block(raw_literals(literals, width), section),
+                expand(literals, seqs, loaded))
+
+    # Short copies of one to three ring rows at every source alignment, each followed by a long
+    # record of the same dictionary, which goes to the engine that still holds the short one.
+    # The long record is fetched into the ring while the short copy starts, so the copy meets
+    # ring reads held off by row writes. Width 0 is a Raw block, whose content starts on a row,
+    # and otherwise the literals header width sets the alignment. Each case runs twice, on
+    # different dictionaries.
+    vectors.drain()
+    cases = [(count, width) for count in range(1, 37) for width in range(4)
+             if not (width == 1 and count > 31)]
+    for shift in (0, 1):
+        for index, (count, width) in enumerate(cases):
+            slot = (index + shift) % 4
+            literals = noise(count)
+            seqs = []
+            if width > 0 and (count + width + shift) % 2 == 1:
+                seqs = [enc.Seq(count, 3 + count % 9, count + 5 + 3)]
+            block, data = raw_record(slot, literals, width, seqs)
+            vectors.submit(block, slot, capacity=len(data), data=data, expect=model.OK)
+
+            literals = noise(rng.randrange(700, 2000))
+            seqs = []
+            if (width + shift) % 2 == 1:
+                seqs = [enc.Seq(len(literals) - 40, 30, 200 + 3), enc.Seq(20, 12, 1),
+                        enc.Seq(20, 40, 9 + 3)]
+            block, data = raw_record(slot, literals, 2 + (width + shift) % 2, seqs)
+            vectors.submit(block, slot, capacity=len(data), data=data, expect=model.OK)
+
+    # Large sections back to back on each engine. The literal buffer still holds the record that
+    # executes, so the next copy waits for free space row by row.
+    vectors.drain()
+    for turn in range(3):
+        for slot in range(4):
+            literals = noise(rng.randrange(5000, 7400))
+            seqs = [enc.Seq(len(literals) - 100, 400, 4000 + 3), enc.Seq(100, 300, 64 + 3)]
+            block, data = raw_record(slot, literals, 3, seqs)
+            vectors.submit(block, slot, capacity=len(data), data=data, expect=model.OK)
+    vectors.finish()
+    return vectors
+
+
+def inexact_stream_block(literals, loaded, streams, stream, extra):
+    """Treeless literals with one symbol too many or too few in stream number stream."""
+    codes = model.huffman_codes(loaded.huffman)
+    if streams == 1:
+        parts = [list(literals)]
+    else:
+        per_stream = (len(literals) + 3) // 4
+        parts = [list(literals[k * per_stream:(k + 1) * per_stream]) for k in range(3)]
+        parts.append(list(literals[3 * per_stream:]))
+    parts[stream] = parts[stream] + parts[stream][:1] if extra else parts[stream][:-1]
+    payloads = [enc.huffman_stream(part, codes) for part in parts]
+    if streams == 1:
+        value = model.LIT_TREELESS | (len(literals) << 4) | (len(payloads[0]) << 14)
+        return enc.compressed_block(value.to_bytes(3, "little") + payloads[0], b"\x00")
+    jump = b"".join(len(p).to_bytes(2, "little") for p in payloads[:3])
+    body = jump + b"".join(payloads)
+    value = model.LIT_TREELESS | (1 << 2) | (len(literals) << 4) | (len(body) << 14)
+    return enc.compressed_block(value.to_bytes(3, "little") + body, b"\x00")
+
+
+def build_streams(dicts, check):
+    vectors = VectorSet("streams", dicts, check, 8)
+    load_all(vectors, range(4))
+
+    # Every stream position on every engine, with one symbol too many and one too few. After each
+    # drain the four dictionaries go to engines 0 to 3, so every decoder of every engine meets a
+    # stream that does not end exactly.
+    for extra in (True, False):
+        for stream in range(4):
+            vectors.drain()
+            for slot in range(4):
+                literals = assets.record(vectors.slot_source[slot].index, 8300 + stream, 200)
+                block = inexact_stream_block(literals, vectors.slots[slot], 4, stream, extra)
+                vectors.submit(block, slot, capacity=256, expect=model.CORRUPT)
+        vectors.drain()
+        for slot in range(4):
+            literals = assets.record(vectors.slot_source[slot].index, 8400, 200)
+            block = inexact_stream_block(literals, vectors.slots[slot], 1, 0, extra)
+            vectors.submit(block, slot, capacity=256, expect=model.CORRUPT)
+    vectors.finish()
+    return vectors
+
+
 BUILDERS = {
     "workload": build_workload,
     "directed": build_directed,
@@ -857,6 +965,8 @@ BUILDERS = {
     "reload": build_reload,
     "short": build_short,
     "mixed": build_mixed,
+    "raw": build_raw,
+    "streams": build_streams,
 }
 
 
