@@ -745,7 +745,8 @@ No port accepts a transfer while the logic behind it is in reset. In a ``clk`` r
   third edge after the pin, and the valids clear one edge later, so a valid can be high for three
   or four cycles while the pin is low. A fabric with a shorter chain would be in reset while a
   valid is still high. The valids are not gated with the raw pin, because the raw reset must reach
-  only synchronizer chains.
+  only synchronizer chains. After power-on these cycles show the start state of the port registers
+  and of the queues behind them, so a valid and its data there are not a transfer.
 - The ``reg_clk`` side keeps working. A register request that has not been acknowledged waits and is
   performed after the reset ends. A request that the ``clk`` side performed just before the reset
   can still be acknowledged to the host, and its effect is cleared by the reset like any other
@@ -1147,9 +1148,11 @@ not yet fixed. Each stays listed until a run shows it closed.
   the dispatch order. The earlier dispatch won its margin by moving records of dictionaries 2 and
   3 onto other engines, which brought engine 1 down to 775 to 813 cycles a record. Under the
   holder rule the target needs a shorter record time in the engine.
-- From a random start state, one run of the minimum-length reset test (seed 2) saw a completion
-  for a tag that was not outstanding. The same test passes from other seeds and from the
-  all-zero start. The cause has not been found.
+- From a random start state the testbench took a completion at the second and third ``clk`` edge
+  of the power-on reset, before the synchronized reset reaches ``cpl_valid``, and the RTL's
+  assertions can fire before the engines' delayed reset arrives. Both are start state, not
+  decoder behaviour. The testbench now judges neither until the power-on reset has acted; that
+  change has not yet been through a sign-off gate simulation.
 - The one-stream decoder's second-symbol lookup runs from copy 0's table to the address pins of
   copies 1 to 3, and after routing it misses the clock by 68 ps.
 - After routing, the top misses the clock by 19.7 ps (7.1 ps with the parasitics read before

@@ -11,6 +11,8 @@ module zdec_tb;
   localparam int      STALL_LIMIT   = 40000;     // clk cycles without any handshake
   localparam int      MAX_REPORTS   = 30;
   localparam int      CPL_HOLD      = 2000;
+  localparam int      MRD_BOUND     = 8;         // clk cycles, match-read round trip
+  localparam int      FILL_BOUND    = 264;       // clk cycles, one fill pass
   localparam logic [31:0] ID_VALUE  = 32'h5A44_0100;
 
   // Register map
@@ -250,6 +252,7 @@ module zdec_tb;
   int           rst_low = 0;
   int           rst_high = 0;
   bit           rst_seen = 0;
+  bit           reset_acted = 0;         // the power-on reset has reached the ports
   realtime      rst_rise_time = 0;
   int           writes_cleared = 0;        // writes cut by rst_n, by outcome
   int           writes_after = 0;
@@ -656,11 +659,13 @@ module zdec_tb;
   end
 
   // COMPLETION MONITOR
+  // A handshake in the first cycles of the power-on reset carries the start state of the port registers,
+  // which the synchronized reset has not reached yet, so it is not checked.
   always @(posedge clk) begin
     if (rst_n && cpl_valid === 1'b1 && (!prev_cpl_valid || prev_cpl_ready)) begin
       check_written(cpl_data);
     end
-    if (cpl_valid === 1'b1 && cpl_ready) begin
+    if (cpl_valid === 1'b1 && cpl_ready && reset_acted) begin
       check_completion(cpl_data);
     end
     cpl_ready <= cycle >= cpl_hold_until && (rst_high < GRACE || chance(cpl_ready_pct));
@@ -679,6 +684,7 @@ module zdec_tb;
     end
 
     if (!rst_n && rst_low + 1 >= GRACE) begin
+      reset_acted <= 1;
       if (desc_ready !== 1'b0 || cpl_valid !== 1'b0) begin
         fail($sformatf("port active in reset: desc_ready %b cpl_valid %b", desc_ready, cpl_valid));
       end
@@ -769,6 +775,17 @@ module zdec_tb;
       end
       reg_expect(REG_COUNT_LOADERR, load_errors, "loads ended by a bus error");
       reg_expect(REG_PERF_BYTES, bytes_done[31:0], "decoded bytes");
+    end
+
+    // Fixed latencies
+    // A dictionary is only ever on one engine, so no bank is shared and both bounds must hold in every run.
+    reg_read(REG_PERF_MRD_MAX, data);
+    if (data > MRD_BOUND) begin
+      fail($sformatf("PERF_MRD_MAX reads %0d, above %0d", data, MRD_BOUND));
+    end
+    reg_read(REG_PERF_FILL_MAX, data);
+    if (data > FILL_BOUND) begin
+      fail($sformatf("PERF_FILL_MAX reads %0d, above %0d", data, FILL_BOUND));
     end
     host_test = 0;
   endtask
@@ -1296,6 +1313,10 @@ module zdec_tb;
       end
     join_none
 
+    // Assertions stay off through the power-on reset, because the engines see it only five edges after
+    // the pin and a random start state can break a property before that.
+    $assertoff;
+
     // Power-on reset: both pins low from the start; reset_min holds them for their minimum lengths.
     if (test_name == "reset_min") begin
       fork
@@ -1324,6 +1345,7 @@ module zdec_tb;
         end
       join
     end
+    $asserton;
 
     check_identity();
     case (test_name)
