@@ -690,6 +690,11 @@ derates.
 the four partition clock pins, and is balanced against each partition's insertion delay, taken from
 its timing view.
 
+An SRAM's clock pin gets a leaf buffer of its own, fed from the tree net of the register nearest to
+it, so that it is clocked with the registers that it exchanges data with. The eight Huffman tables
+of an engine take their leaf buffers from one tree net, because their outputs address each other
+within one cycle and any skew between them is lost on that loop.
+
 Port budgets count from the mean clock arrival at the port registers, which the SoC's tree is
 balanced to. The top's port registers are kept within the sign-off's skew window of that mean.
 
@@ -943,6 +948,13 @@ Huffman decoders at the far side. Each Huffman decoder's logic sits between its 
 tables, which face it, so that the symbol loop through the SRAM stays short. The FSE tables face the
 FSE logic in the same way.
 
+The four Huffman table pairs stand in two columns of two. In one-stream mode the outputs of all four
+copies set the next address of every copy in the same cycle, so this loop spans all eight tables.
+The macros' address and clock pins lie at one end of their pin edge and the read data at the other,
+so the two north pairs are turned upside down. The address and clock pins of all eight tables then
+lie in a band about 22 um high at mid-height, where the loop's logic is placed, and only the read
+data comes from the far ends.
+
 Spine
 ~~~~~
 
@@ -1095,9 +1107,14 @@ more, and completes with WINDOW (7). The frozen design is prepared for it:
   under Precedence, with the window check after the corrupt checks of the same sequence.
 - The completion counts are one array of eight counters indexed by the status code, so the count
   for status 7 (0x05C) already exists in the frozen top and reads 0 there. The ECO therefore
-  touches only the engines, and the top has no spare cells.
-- Each partition carries spare cells, marked dont_touch, next to the resolver and the executor, with
-  free placement area around them.
+  touches only the engines.
+- Spare cells are placed after global placement, in clusters of a NAND2, a NOR2, an inverter, a
+  buffer, an AO21, an AO22 and one flop, with their inputs tied low. Each engine has nine clusters
+  on a 3 x 3 grid over its core and one more in each of the resolver and the executor, 77 cells in
+  all. The top has sixteen on a 4 x 4 grid for changes of its own. The gates are marked dont_touch.
+  The flops are not, because the tree builder stops on a flop that cannot be touched. They are scan
+  flops on the chains like any other, and each takes the ungated clock of the register nearest to
+  it.
 - The ECO keeps the outline, the ports and the macro placement, and moves at most 2% of each
   partition's cells.
 
@@ -1153,8 +1170,9 @@ not yet fixed. Each stays listed until a run shows it closed.
   assertions can fire before the engines' delayed reset arrives. Both are start state, not
   decoder behaviour. The testbench now judges neither until the power-on reset has acted; that
   change has not yet been through a sign-off gate simulation.
-- The one-stream decoder's second-symbol lookup runs from copy 0's table to the address pins of
-  copies 1 to 3, and after routing it misses the clock by 68 ps.
+- After routing, the engine's flow report misses the clock by about 8 ps on an input port path.
+  About a third of the registers behind the engine's input ports stand more than 20 um from their
+  pins, because the placer draws them towards the logic they feed.
 - After routing, the top misses the clock by 19.7 ps (7.1 ps with the parasitics read before
   the constraints, as sign-off reads them) on input paths into the read master's port registers.
   The tree clocks those registers 7 to 32 ps before the mean clock arrival at the slow corner,
@@ -1170,7 +1188,6 @@ not yet fixed. Each stays listed until a run shows it closed.
 - The split does not count the drop along the engine's M6 supply pins between the top's M7
   straps. Fed only where those straps land, every 20 um, the engine drops 2.37% and 2.65% in
   place of 1.59% and 1.90%.
-- The spare cells planned for the ECO are not placed yet.
 - The top's ``clk`` chain (16) holds 24,335 scan flops, five times an engine chain, so one load of
   the chains takes 24,335 shifts (122 us at 200 MHz) where the engines alone would need 4,764.
 - Synthesized cells are about 97,600 for each engine and 81,800 for the top, about 472,000 in all,

@@ -118,6 +118,28 @@ one level (the top's count leaves out the four engines). A dash means the stage 
      - 0
      - 82,070
      - 311,237
+   * - route-3 (run c)
+     - zdec_engine
+     - 68f3fa3
+     - detailed route, extracted
+     - +3.4 (placed +1.2, tree +1.0)
+     - 0.00
+     - +9.9
+     - 2 edges left to the detailed router
+     - 0
+     - 97,637
+     - 40,686
+   * - route-3 (run f)
+     - zdec_engine
+     - 68f3fa3
+     - detailed route, extracted
+     - -8.0 (placed -6.2, tree +2.8)
+     - -0.009
+     - +10.1
+     - 1 edge left to the detailed router
+     - 0
+     - 97,637
+     - 40,622
 
 The records are in this folder: ``place-2.rst``, ``place-3.rst``, ``route-1.rst``, ``signoff-1.rst``,
-``equiv-1.rst``, ``route-2.rst``.
+``equiv-1.rst``, ``route-2.rst``, ``route-3.rst``.

@@ -100,12 +100,14 @@ puts "engine floorplan: core [format %.2f $core_width] x [format %.2f $core_heig
 # column's copies, so every pin edge faces the spine.
 #
 # A facing pair puts its first macro mirrored (pins east) and its second upright (pins
-# west), with the unit's logic in the channel between the pin edges.
-proc place_pair {names x y width} {
+# west), with the unit's logic in the channel between the pin edges. A flipped pair is
+# also turned upside down, which brings its address and clock pins to its south end.
+proc place_pair {names x y width {flipped 0}} {
     lassign $names first second
-    place_macro -macro_name $first -location [list [snap $x $::site_width] [snap $y $::row_height]] -orientation MY
+    lassign [expr {$flipped ? {R180 MX} : {MY R0}}] first_orient second_orient
+    place_macro -macro_name $first -location [list [snap $x $::site_width] [snap $y $::row_height]] -orientation $first_orient
     set right [expr {$x + $width + $::channel}]
-    place_macro -macro_name $second -location [list [snap $right $::site_width] [snap $y $::row_height]] -orientation R0
+    place_macro -macro_name $second -location [list [snap $right $::site_width] [snap $y $::row_height]] -orientation $second_orient
 }
 
 set left $margin
@@ -130,15 +132,17 @@ place_pair [lrange $fse_tables 2 3] $x [expr {$bottom + $half_height + 4.0}] $ha
 set x [expr {$x + $pair_width + $gap}]
 place_pair [dict get $roles offset] $x [expr {$bottom + $half_height / 2.0 + 2.0}] $narrow_width
 
-# Far side: one decoder to a pair of tables, two columns of two. The four copies sit
-# close around mid-height, because in one-stream mode the first copy's symbol sets the
-# next address of the other three.
+# Far side: one decoder to a pair of tables, two columns of two. In one-stream mode the
+# table outputs of all four copies set the next address of every copy within one cycle.
+# The north pairs are flipped, so that the address and clock pins of all eight tables
+# meet around mid-height, where that logic sits.
 set x [expr {$x + $narrow_pair_width + $gap}]
 set huffman [dict get $roles huffman]
 foreach decoder {0 1 2 3} {
     set column_x [expr {$x + ($decoder / 2) * ($pair_width + $gap)}]
-    set row_y [expr {$decoder % 2 ? $middle + $gap / 2.0 : $middle - $gap / 2.0 - $wide_height}]
-    place_pair [lrange $huffman [expr {2 * $decoder}] [expr {2 * $decoder + 1}]] $column_x $row_y $wide_width
+    set north [expr {$decoder % 2}]
+    set row_y [expr {$north ? $middle + $gap / 2.0 : $middle - $gap / 2.0 - $wide_height}]
+    place_pair [lrange $huffman [expr {2 * $decoder}] [expr {2 * $decoder + 1}]] $column_x $row_y $wide_width $north
 }
 
 foreach inst [[ord::get_db_block] getInsts] {
