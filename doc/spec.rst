@@ -907,7 +907,8 @@ of the same clock, and whose test enable is ``scan_en``.
 Floorplan
 ---------
 
-All sizes in this section are estimates until the first synthesis and placement.
+The planning tables below were made before the first synthesis. The outline at RTL freeze, at the
+end of this section, replaces their sizes, and the flow derives every position from it.
 
 The die is a 5:4 rectangle. A south band holds the AXI masters, the descriptor and completion
 queues, the dispatcher and, at its west end, the register block. Above it stand two columns of two
@@ -959,8 +960,8 @@ Spine
 ~~~~~
 
 The sixteen banks stand in four columns of four. The macros have all pins on one edge (M4), so the
-columns come in two pairs that face a logic channel holding their crossbar: the context-cache pair
-to the west and the content-store pair to the east. Edge-register strips run along both sides of
+columns come in two pairs that face a logic channel holding their crossbar: the content-store pair
+to the west and the context-cache pair to the east. Edge-register strips run along both sides of
 the spine, next to the partitions.
 
 .. list-table::
@@ -1026,6 +1027,73 @@ its height. ``u_engine1``'s clock pin, at mid-height of the partition (y 402 um)
 band. The flow blocks the strip from x 254 um over y 363.6 to 403.6 um, and places
 ``u_engine1``'s edge registers and clock route there in the remaining 11.5 um. The floorplan check
 covers the keep-out, strip included.
+
+Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~
+
+The RTL was frozen at commit 06ace08 (see RTL freeze). The outline below follows from it by the
+rules above, and ``flow/engine/floorplan.tcl`` and ``flow/top/floorplan.tcl`` compute it the same
+way. Sizes are snapped to the site (0.054 um) and the row (0.270 um).
+
+Partition. Synthesis of the frozen engine gives 13,777 um² of standard cells, and the 22 macros
+take 23,222 um². At 62% the core is (13,777 + 23,222) / 0.62 = 59,676 um². The core is made 1.2
+times as wide as it is tall, which gives 267.62 x 223.02 um. With 1.08 um (four rows) from core to
+die on each side, the partition is 269.784 x 225.180 um.
+
+Spine. The crossbar channels carry about 1,280 nets north-south beside the middle bank rows (the
+read data of four banks and the 256-bit load bus). M3, M5 and M7 give 64 vertical tracks a micron,
+of which the global router is given three quarters, so a channel needs about 27 um. It is 39 um,
+where the demand is about two thirds of the tracks (run route-2; at 26 um the detailed route did not
+converge).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20
+
+   * - item
+     - width (um)
+   * - two edge-register strips: 2 x 12
+     - 24
+   * - four bank columns: 4 x 33.25
+     - 133
+   * - two crossbar channels: 2 x 39
+     - 78
+   * - gap between the content-store and context-cache pairs
+     - 10
+   * - spine
+     - 245.05
+
+Die. The width is two margins, two partitions and the spine: 2 x 2.16 + 2 x 269.784 + 245.05 =
+788.94 um. The height that the partition columns need is 2 x 2.16 + 60 (south band) + 2 x 225.18 +
+10 (channel) = 524.68 um, below the 631.15 um that the 5:4 ratio gives, so the width sets the die
+and the height is 631.15 um rounded up to whole rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20
+
+   * - item
+     - value
+   * - die width
+     - 788.94 um
+   * - die height
+     - 631.26 um
+   * - die area
+     - 498,026 um²
+   * - partition
+     - 269.784 x 225.180 um
+   * - channel between the partitions of a column
+     - 10.0 um
+   * - keep-out centre (40% across, 70% up)
+     - (315.58, 441.88) um
+   * - keep-out with its halo
+     - x 295.58 to 335.58 um, y 421.88 to 461.88 um
+
+The west bank column (x 283.93 to 317.18 um) holds the content store and the east pair the context
+cache. The keep-out falls on the west column, so its fourth bank stands above the keep-out at
+y 466.32 um and the other three at y 64.27, 188.50 and 312.43 um. The keep-out starts 23.6 um east
+of the west partition column. The 106.6 um of height that the partition columns do not need lies
+above them, at the north edge.
 
 Pins and layers
 ~~~~~~~~~~~~~~~
@@ -1137,6 +1205,23 @@ Threshold voltages
 At most 25% of the cells may be SLVT. Flops and clock buffers use RVT, the rest of the logic starts
 on LVT, and SLVT is used only where timing repair needs it. A script of the project counts the
 cells of each threshold voltage in every level's netlist and fails above 25%.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit 06ace08. Its last changes, each with the report that called for it:
+
+- 06ace08: a descriptor for a held dictionary goes only to its holder. The testbench's fixed-latency
+  check and a port monitor showed fill passes of up to 1,024 cycles and match reads of 21 cycles
+  where another engine shared the holder's banks.
+- cbba5c8: every top input reaches a register within a few gates and every output leaves a
+  register, after the top missed the clock by 188 ps from ``axi_wr_awready`` after its clock tree.
+- d4045c8: no adder on the Huffman symbol loop after the table read, after the engine's first
+  placement missed by 154 ps on that loop.
+
+From the freeze on, the RTL and the testbench change only by a patch under ``eco/`` that make
+applies to a copy, so that the frozen design's database can be rebuilt. The checks that ran on the
+frozen RTL are listed in the README with their runs.
 
 Known weaknesses
 ----------------
