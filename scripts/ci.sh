@@ -42,9 +42,9 @@ step reset_xcheck tests/reset_xcheck/run.sh
 
 # FUNCTION
 step bench_top signoff_partial build/ci/top_bench.log \
-  signoff/zdec_top.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci_top_function
+  signoff/zdec_top.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_top_function
 step bench_engine signoff_partial build/ci/engine_bench.log \
-  signoff/zdec_engine.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci_engine_function
+  signoff/zdec_engine.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_engine_function
 
 # FLOW AT FULL SIZE
 step flow env EQUIV_BUDGET_S=1500 make ci-flow
