@@ -141,5 +141,17 @@ one level (the top's count leaves out the four engines). A dash means the stage 
      - 97,637
      - 40,622
 
+   * - signoff-2
+     - zdec_engine
+     - 68f3fa3
+     - whole sign-off run, recorded
+     - -41.2 (sign-off)
+     - -3.83
+     - +8.0
+     - -
+     - 386 (M4 spacing and width, 125 of 621 windows)
+     - 97,615
+     - 16,766 (cells)
+
 The records are in this folder: ``place-2.rst``, ``place-3.rst``, ``route-1.rst``, ``signoff-1.rst``,
-``equiv-1.rst``, ``route-2.rst``, ``route-3.rst``.
+``equiv-1.rst``, ``route-2.rst``, ``route-3.rst``, ``signoff-2.rst``.
