@@ -101,6 +101,22 @@ scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
 reason = "both resets are asynchronous at the pins and enter a two-flop synchronizer of their own clock"
 
+# CONSTANT AND UNREAD PORTS
+[[allow]]
+what = "constant_output"
+names = ["axi_rd_arsize", "axi_rd_arburst", "axi_wr_awsize", "axi_wr_awburst"]
+reason = "every burst of both masters is INCR with 32-byte beats (doc/interface.rst, AXI read master and AXI write master)"
+
+[[allow]]
+what = "unread_input"
+names = ["desc_data[123]", "desc_data[124]", "desc_data[125]", "desc_data[126]", "desc_data[127]"]
+reason = "descriptor bits [127:123] are reserved and ignored (doc/interface.rst, Descriptors)"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_rd_rlast"]
+reason = "the read master counts the beats of each burst from its ARLEN, so RLAST carries nothing it needs"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
