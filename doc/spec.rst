@@ -1116,6 +1116,36 @@ Power grid
   partitions' M6 supply pins and to the top's M5/M6 straps and M1/M2 rails.
 - Partition: M1/M2 rails and M5/M6 straps, with the supply pins on M6.
 
+The straps of each net are placed as follows (width and pitch in um):
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - engine
+     - top
+   * - M5
+     - 0.12 every 1.8
+     - 0.12 every 2.7
+   * - M6
+     - 0.288 every 5.4
+     - 0.288 every 5.4
+   * - M7
+     - none
+     - 0.544 every 20
+   * - M8, M9
+     - none
+     - 2.0 every 6.0
+
+The M5 pitch is set by the rails, not by the straps above them. An 18 nm M1/M2 rail pair is
+about 28 ohm per um, so the worst cells are strong drivers at a row end beside a macro halo,
+fed along the rail from the last M5 strap. With M5 every 5.4 um, a clock buffer at such a row
+end in the engine dropped 5.1 mV (0.73% at the typical corner). M8 and M9 carry no signals, so
+each net takes a third of both layers, with the 1.0 um gap that the kit requires beside straps
+wider than 1 um. M7 stays sparse because it is the top's only free signal layer over the
+partitions. Each assumed bump lies within 0.1 um of the centre of an M9 strap of its own net, so
+the M9 offset and the bump list must change together.
+
 Static IR drop is limited to 2.5% of 0.63 V (15.75 mV) on each rail, and the drops of the two levels
 add. We give the engine 0.5% (3.15 mV) and the top 2.0% (12.6 mV). The engine's grid is short and
 dense and carries only the partition's current from M6 down, while the top's mesh carries the
@@ -1266,13 +1296,14 @@ not yet fixed. Each stays listed until a run shows it closed.
   corrected from that estimate.
 - Six top inputs are never read (``desc_data[127:123]``, reserved, and ``axi_rd_rlast``), and the
   layout tool counts them as unconstrained endpoints.
-- The static IR drop misses its split on both levels (``make ir-split`` on the engine's final
-  layout and the top's clock-tree database, estimated currents). The engine drops 1.59% on VDD
-  and 1.90% on VSS against 0.5%, the top 4.41% and 4.84% against 2.0%, so the sums are 6.00% and
-  6.75% against 2.5%.
+- ``make ir-split`` puts the engine at 0.58% on VDD and 0.60% on VSS, over its 0.5% share. The
+  top is at 1.47% and 1.46%, and the sums at 2.05% and 2.06% are within 2.5%. The estimate uses
+  the timer's own activity at the slow corner. With the workload's power at the typical corner,
+  as sign-off computes it, the same engine layout drops about 0.27% and 0.22% (cell powers taken
+  from the previous layout's workload run and matched by instance name).
 - The split does not count the drop along the engine's M6 supply pins between the top's M7
-  straps. Fed only where those straps land, every 20 um, the engine drops 2.37% and 2.65% in
-  place of 1.59% and 1.90%.
+  straps. Fed only where those straps land, every 20 um, the engine dropped 2.37% and 2.65% in
+  place of 1.59% and 1.90% on the earlier grid. This has not been measured on the present grids.
 - The top's ``clk`` chain (16) holds 24,335 scan flops, five times an engine chain, so one load of
   the chains takes 24,335 shifts (122 us at 200 MHz) where the engines alone would need 4,764.
 - Synthesized cells are about 97,600 for each engine and 81,800 for the top, about 472,000 in all,
