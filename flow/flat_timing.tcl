@@ -116,6 +116,10 @@ proc is_loaded {name} {
     } else {
         set net [get_nets -of_objects [get_pins $name]]
     }
+    # A spare cell's output has no net at all, and so no load.
+    if {[llength $net] == 0} {
+        return 0
+    }
     with_output_to_variable report [list report_net $net]
     if {![regexp {Number of loads: (\d+)} $report -> loads]} {
         error "flat timing: no load count for $name"
