@@ -695,6 +695,10 @@ it, so that it is clocked with the registers that it exchanges data with. The ei
 of an engine take their leaf buffers from one tree net, because their outputs address each other
 within one cycle and any skew between them is lost on that loop.
 
+The constraints set no limit on the slew of clock paths (no ``set_max_transition -clock_path``),
+so the clock trees are held only to the libraries' limits, which the sign-off command's electrical
+and clock checks judge at every corner. No clock-path slew check of our own is run.
+
 Port budgets count from the mean clock arrival at the port registers, which the SoC's tree is
 balanced to. The top's port registers are kept within the sign-off's skew window of that mean.
 
