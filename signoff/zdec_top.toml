@@ -101,6 +101,30 @@ scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
 reason = "both resets are asynchronous at the pins and enter a two-flop synchronizer of their own clock"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg.ack", "u_reg_port.request"]
+reason = "the register port's four-phase handshake, one bit each way through a two-flop synchronizer (doc/spec.rst, Crossings)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.request_we", "u_reg_port.request_wdata", "u_reg_port.request_addr"]
+to = ["u_reg.command_we", "u_reg.command_wdata", "u_reg.command_addr"]
+reason = "held from one reg_clk period before the request rises until the acknowledge falls, and copied once the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg.rdata"]
+to = ["u_reg_port.reg_rdata"]
+reason = "held from before the acknowledge rises until the next access, and captured once the synchronized acknowledge is seen"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_engine*.scan_in"]
+modes = ["func"]
+reason = "scan inputs reach only scan flops' SI pins, which scan_en low deselects in functional mode; they move only in shift mode"
+
 # CONSTANT AND UNREAD PORTS
 [[allow]]
 what = "constant_output"
