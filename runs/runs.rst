@@ -140,7 +140,6 @@ one level (the top's count leaves out the four engines). A dash means the stage 
      - 0
      - 97,637
      - 40,622
-
    * - signoff-2
      - zdec_engine
      - 68f3fa3
@@ -152,6 +151,28 @@ one level (the top's count leaves out the four engines). A dash means the stage 
      - 386 (M4 spacing and width, 125 of 621 windows)
      - 97,615
      - 16,766 (cells)
+   * - route-4
+     - zdec_engine
+     - 06ace08 (flow of 0b3f508)
+     - detailed route, extracted, GDS and views
+     - -14.5 (placed -9.2, tree +4.3)
+     - -0.037
+     - +10.1
+     - 1 edge left to the detailed router
+     - 0
+     - 97,637
+     - -
+   * - route-4
+     - zdec_top
+     - 06ace08 (flow of 0b3f508)
+     - detailed route, extracted, GDS and views
+     - -13.1 (placed +44.8, tree +4.6)
+     - -0.69
+     - +9.0
+     - 352 at global route, cleared by the detailed router
+     - 0
+     - 82,035
+     - -
 
 The records are in this folder: ``place-2.rst``, ``place-3.rst``, ``route-1.rst``, ``signoff-1.rst``,
-``equiv-1.rst``, ``route-2.rst``, ``route-3.rst``, ``signoff-2.rst``.
+``equiv-1.rst``, ``route-2.rst``, ``route-3.rst``, ``signoff-2.rst``, ``route-4.rst``, ``signoff-3.rst``.

@@ -1,0 +1,36 @@
+signoff-3: the top's whole sign-off run
+=======================================
+
+``signoff run signoff/zdec_top.toml -j 6 --record`` on route-2's routed top (RTL of 68f3fa3) with
+the engine's views and its whole run signoff-2 beside it, on the same engine GDS and RTL. The
+configuration was that of commit 0de7da1 (the top's ``[[allow]]`` and ``[[crossing]]`` entries
+and the assumed bumps). A first attempt stopped after an hour when the machine's disk filled, and
+its drc, routing and LVS checks ended in errors for that reason. It showed the unlisted crossings
+and the constant and unread ports, which 0de7da1 and the commit before it list with their reasons.
+The second attempt was still running when this record was written. Its first lines::
+
+    PASS  size         2 of 2 items passed
+    PASS  design       14 of 14 items passed
+    FAIL  structure    6 of 7 items passed
+            fail drivers: 2 nets with drivers that can fight ...: scan_out[16], scan_out[17]
+    PASS  bench        13 of 13 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  rtl          6 of 6 items passed
+    FAIL  gatesim      0 of 18 items passed
+            fail synth/test=workload: fails from seed1, seed2, seed3, ones: %Error:
+            zdec_huf_fetch.sv:150: Assertion failed in zdec_tb.dut.u_u_engine3...
+    PASS  mutants      2 of 2 items passed
+
+- The two scan outputs' second drivers are the stitch fault that route-3 fixed. On route-4's top,
+  ``--only structure,crossings`` passes both checks (7 of 7 items each).
+- The gate simulation fails from every random start and from all ones because the RTL engines'
+  assertions fire before the engines' delayed reset arrives, in the bench of 68f3fa3. The bench
+  of c671678 holds assertions off until the power-on reset has acted; whether the top's gate
+  simulation then passes is listed as pending until a sign-off run shows it.
+- The crossings of the first attempt: the register port's handshake (two synchronizers), its held
+  request and read-data buses, and the scan inputs, which are asynchronous in functional mode.
+
+The checks that had not ended when this record was written (timing, power, the drop, the grid,
+routing, DRC and LVS at the top) are not reported here. No whole top run has been made on
+route-4's layout.
