@@ -26,8 +26,9 @@ The second attempt was still running when this record was written. Its first lin
   ``--only structure,crossings`` passes both checks (7 of 7 items each).
 - The gate simulation fails from every random start and from all ones because the RTL engines'
   assertions fire before the engines' delayed reset arrives, in the bench of 68f3fa3. The bench
-  of c671678 holds assertions off until the power-on reset has acted; whether the top's gate
-  simulation then passes is listed as pending until a sign-off run shows it.
+  of c671678 holds assertions off until the power-on reset has acted. On route-4's top, with that
+  bench, ``--only gatesim`` passes all 22 items (every run on the synthesized and the final
+  netlist, from three random starts and from all ones).
 - The crossings of the first attempt: the register port's handshake (two synchronizers), its held
   request and read-data buses, and the scan inputs, which are asynchronous in functional mode.
 
