@@ -1286,18 +1286,19 @@ not yet fixed. Each stays listed until a run shows it closed.
   holder rule the target needs a shorter record time in the engine.
 - From a random start state the testbench took a completion at the second and third ``clk`` edge
   of the power-on reset, before the synchronized reset reaches ``cpl_valid``, and the RTL's
-  assertions can fire before the engines' delayed reset arrives. Both are start state, not
-  decoder behaviour. The testbench now judges neither until the power-on reset has acted; that
-  change has not yet been through a sign-off gate simulation.
-- After routing, the engine's flow report misses the clock by about 8 ps on an input port path.
-  About a third of the registers behind the engine's input ports stand more than 20 um from their
-  pins, because the placer draws them towards the logic they feed.
-- After routing, the top misses the clock by 19.7 ps (7.1 ps with the parasitics read before
-  the constraints, as sign-off reads them) on input paths into the read master's port registers.
-  The tree clocks those registers 7 to 32 ps before the mean clock arrival at the slow corner,
-  which is 1.7 ps outside the 30 ps that sign-off allows on this kit. By the placement estimate
-  at the clock tree the same registers were 3 ps early to 23 ps late, so the tree cannot be
-  corrected from that estimate.
+  assertions could fire before the engines' delayed reset arrives. Both are start state, not
+  decoder behaviour. The testbench now judges neither until the power-on reset has acted, and the
+  top's gate simulation then passes from three random starts and from all ones (route-4); the
+  engine's has not been rerun.
+- After routing, the engine's flow report misses the clock by 14.5 ps on input port paths
+  (route-4), because the placer draws about a third of the input port registers more than 20 um
+  from their pins. Sign-off's own slack check passes on the same layout. Repair after the clock
+  tree also took the port buffers off three inputs (``fill_data[6]``, ``[89]`` and ``[93]``),
+  which sign-off's electrical check fails.
+- After routing, the top misses the clock by 13.1 ps (TNS 0.69 ns) on paths into the write
+  master's address registers (route-4), and flat timing reads 6.4 ps on 13 paths. In route-2 the
+  tree clocked the read master's port registers 7 to 32 ps before the mean arrival, 1.7 ps outside
+  the 30 ps that sign-off allows on this kit; route-4 has not been measured for that skew.
 - Six top inputs are never read (``desc_data[127:123]``, reserved, and ``axi_rd_rlast``), and the
   layout tool counts them as unconstrained endpoints.
 - ``make ir-split`` puts the engine at 0.58% on VDD and 0.60% on VSS, over its 0.5% share. The
@@ -1312,3 +1313,8 @@ not yet fixed. Each stays listed until a run shows it closed.
   the chains takes 24,335 shifts (122 us at 200 MHz) where the engines alone would need 4,764.
 - Synthesized cells are about 97,600 for each engine and 81,800 for the top, about 472,000 in all,
   against the estimate of 283,000.
+- Synthesis removes 122 engine registers that nothing reads (for example 20 bits of ``fill_data_q``
+  and ``u_sequences.u_core.third``), so the RTL holds registers that serve no function.
+- The top's equivalence proof depends on the checker reading the synthesis stages. If it drops
+  them again, it only says so in its verdict line, and the proof runs to its budget.
+- Sign-off's drop and DRC checks have not been run on the tightened grids of route-4.
