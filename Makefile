@@ -11,7 +11,7 @@ design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(op
 ENGINE_RTL ?= $(call design_files,zdec_engine)
 TOP_RTL ?= $(call design_files,zdec_top)
 
-.PHONY: all synth floorplan scan place cts route final views abstract pictures check-floorplan early equiv equiv-engine equiv-top ci-flow signoff clean FORCE
+.PHONY: all synth floorplan scan place cts route eco final views abstract pictures check-floorplan early equiv equiv-engine equiv-top ci-flow signoff clean FORCE
 all: views pictures check-floorplan
 
 synth: $(ENGINE)/1_synth.v $(TOP)/1_synth.v
@@ -20,6 +20,7 @@ scan: $(ENGINE)/3_scan.odb $(TOP)/3_scan.odb
 place: $(ENGINE)/4_place.odb $(TOP)/4_place.odb
 cts: $(ENGINE)/5_cts.odb $(TOP)/5_cts.odb
 route: $(ENGINE)/6_route.odb $(TOP)/6_route.odb
+eco: $(ENGINE)/6_eco.odb $(TOP)/6_eco.odb
 final: $(ENGINE)/6_final.odb $(TOP)/6_final.odb
 abstract: $(ENGINE_VIEW).lef $(TOP_VIEW).lef
 pictures: $(ENGINE)/6_final.png $(TOP)/6_final.png
@@ -55,14 +56,14 @@ ENGINE_ENV = DESIGN=zdec_engine LEVEL=engine RESULTS_DIR=$(ENGINE) PLATFORM_DIR=
     NETLIST=$(ENGINE)/1_synth.v FLOW_SDC=constraints/zdec_engine.func.sdc LEF_FILES="$(ENGINE_LEFS)" \
     LIB_FILES="$(SLOW_LIBS) $(ENGINE_MACRO_LIBS)" DONT_USE="$(DONT_USE)" \
     SCAN_CHAINS="clk {0 1 2 3}" PORT_BUFFER=$(PORT_BUFFER) PLACE_DENSITY=0.70
-ENGINE_CLOCKED_ENV = $(ENGINE_ENV) FAST_LIB_FILES="$(FAST_LIBS) $(ENGINE_MACRO_LIBS)" HOLD_MARGIN=$(HOLD_MARGIN)
+ENGINE_CLOCKED_ENV = $(ENGINE_ENV) FAST_LIB_FILES="$(FAST_LIBS) $(ENGINE_MACRO_LIBS)" HOLD_MARGIN=$(HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
 
 TOP_LEFS = $(STD_LEFS) $(foreach macro,$(TOP_MACROS),$(LEF_DIR)/$(macro).lef) $(ENGINE_VIEW).lef
 TOP_ENV = DESIGN=zdec_top LEVEL=top RESULTS_DIR=$(TOP) PLATFORM_DIR=$(PLATFORM_DIR) \
     NETLIST=$(TOP)/1_synth.v FLOW_SDC=constraints/zdec_top.func.sdc LEF_FILES="$(TOP_LEFS)" \
     LIB_FILES="$(SLOW_LIBS) $(ENGINE_VIEW)_SS.lib $(TOP_MACRO_LIBS)" DONT_USE="$(DONT_USE)" \
     SCAN_CHAINS="clk {16} reg_clk {17}" PORT_BUFFER=$(PORT_BUFFER) PLACE_DENSITY=0.60
-TOP_CLOCKED_ENV = $(TOP_ENV) FAST_LIB_FILES="$(FAST_LIBS) $(ENGINE_VIEW)_FF.lib $(TOP_MACRO_LIBS)" HOLD_MARGIN=$(HOLD_MARGIN)
+TOP_CLOCKED_ENV = $(TOP_ENV) FAST_LIB_FILES="$(FAST_LIBS) $(ENGINE_VIEW)_FF.lib $(TOP_MACRO_LIBS)" HOLD_MARGIN=$(HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
 
 # ENGINE
 $(ENGINE)/1_synth.key: FORCE $(ENGINE_RTL) constraints/zdec_engine.func.sdc $(SYNTH_FILES)
@@ -101,10 +102,17 @@ $(ENGINE)/6_route.key: FORCE $(ENGINE)/5_cts.key flow/route.tcl $(call level_fil
 $(ENGINE)/6_route.odb: $(ENGINE)/6_route.key | $(ENGINE)/5_cts.odb
 	$(call run_layout,$(ENGINE_CLOCKED_ENV),flow/route.tcl,$(ENGINE)/6_route.log)
 
-$(ENGINE)/6_final.key: FORCE $(ENGINE)/6_route.key flow/final.tcl
+# The last misses are repaired on the routed database.
+$(ENGINE)/6_eco.key: FORCE $(ENGINE)/6_route.key flow/eco.tcl
 	$(content_key)
 
-$(ENGINE)/6_final.odb: $(ENGINE)/6_final.key | $(ENGINE)/6_route.odb
+$(ENGINE)/6_eco.odb: $(ENGINE)/6_eco.key | $(ENGINE)/6_route.odb
+	$(call run_layout,$(ENGINE)_CLOCKED_ENV),flow/eco.tcl,$(ENGINE)/6_eco.log)
+
+$(ENGINE)/6_final.key: FORCE $(ENGINE)/6_eco.key flow/final.tcl
+	$(content_key)
+
+$(ENGINE)/6_final.odb: $(ENGINE)/6_final.key | $(ENGINE)/6_eco.odb
 	$(call run_layout,$(ENGINE_CLOCKED_ENV),flow/final.tcl,$(ENGINE)/6_final.log)
 
 $(ENGINE)/6_final.gds: $(ENGINE)/6_final.odb flow/gds.py
@@ -157,10 +165,17 @@ $(TOP)/6_route.key: FORCE $(TOP)/5_cts.key flow/route.tcl $(call level_files,top
 $(TOP)/6_route.odb: $(TOP)/6_route.key | $(TOP)/5_cts.odb
 	$(call run_layout,$(TOP_CLOCKED_ENV),flow/route.tcl,$(TOP)/6_route.log)
 
-$(TOP)/6_final.key: FORCE $(TOP)/6_route.key flow/final.tcl
+# The last misses are repaired on the routed database.
+$(TOP)/6_eco.key: FORCE $(TOP)/6_route.key flow/eco.tcl
 	$(content_key)
 
-$(TOP)/6_final.odb: $(TOP)/6_final.key | $(TOP)/6_route.odb
+$(TOP)/6_eco.odb: $(TOP)/6_eco.key | $(TOP)/6_route.odb
+	$(call run_layout,$(TOP)_CLOCKED_ENV),flow/eco.tcl,$(TOP)/6_eco.log)
+
+$(TOP)/6_final.key: FORCE $(TOP)/6_eco.key flow/final.tcl
+	$(content_key)
+
+$(TOP)/6_final.odb: $(TOP)/6_final.key | $(TOP)/6_eco.odb
 	$(call run_layout,$(TOP_CLOCKED_ENV),flow/final.tcl,$(TOP)/6_final.log)
 
 # The engine's routed GDS goes into the top's.

@@ -1,5 +1,5 @@
 source [file dirname [info script]]/setup.tcl
-load_clocked_stage 6_route
+load_clocked_stage 6_eco
 
 # FILL
 filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
@@ -36,6 +36,7 @@ close $checks
 # PARASITICS
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $results/6_final.spef
+read_spef $results/6_final.spef
 
 # REPORTS
 report_worst_slack -max > $results/6_final_slack.rpt

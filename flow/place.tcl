@@ -6,6 +6,7 @@ set density $::env(PLACE_DENSITY)
 
 # TIMING-DRIVEN PLACEMENT
 buffer_ports
+keep_port_buffers
 run_hook place
 global_placement -timing_driven -density $density
 
@@ -119,6 +120,7 @@ puts "place: $spares spare cells in [expr {[llength $points] / 3}] clusters"
 # SCAN CHAINS
 # Stitched on the placement itself, so that each shift path is short.
 stitch_chains $::env(SCAN_CHAINS)
+keep_port_buffers
 
 # REPAIR
 estimate_parasitics -placement

@@ -34,6 +34,11 @@ TOP_MACROS = fakeram7_256x256
 # levels, which reads a block's hold a few picoseconds worse than the block alone.
 HOLD_MARGIN = 10
 
+# ECO
+# Setup and hold slack in ps that the repair of the routed design aims for.
+ECO_SETUP_MARGIN = 5
+ECO_HOLD_MARGIN = 5
+
 # GDS
 # $(call run_gds,def,lefs,cell layouts,gds,log)
 define run_gds

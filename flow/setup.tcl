@@ -87,3 +87,62 @@ proc placed_areas {} {
     }
     return [list $cells $macros]
 }
+
+# PORT BUFFERS
+# Every signal port meets one buffer (or inverter) and nothing else, so that the block's
+# pins see one known load and drive. Setup repair with free logic may rebuild a cone
+# through a port buffer; kept from repair, the buffers stay.
+proc port_buffer {bterm} {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        return ""
+    }
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1} {
+        return ""
+    }
+    set inst [[lindex $iterms 0] getInst]
+    if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        return $inst
+    }
+    return ""
+}
+
+# scan_en drives a buffer tree of its own from the port.
+proc bare_ports {} {
+    set bare {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] eq "scan_en"} continue
+        if {[llength [$net getITerms]] == 0 || [llength [$net getBTerms]] > 1} continue
+        if {[port_buffer $bterm] eq ""} {
+            lappend bare $bterm
+        }
+    }
+    return $bare
+}
+
+proc keep_port_buffers {} {
+    set kept 0
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set buffer [port_buffer $bterm]
+        if {$buffer ne ""} {
+            $buffer setDoNotTouch 1
+            incr kept
+        }
+    }
+    puts "port buffers: $kept kept from repair"
+}
+
+# Inputs that meet logic get a buffer of their own.
+proc buffer_bare_inputs {} {
+    set added 0
+    foreach bterm [bare_ports] {
+        if {[$bterm getIoType] ne "INPUT"} continue
+        set buffer [insert_buffer -buffer_cell $::env(PORT_BUFFER) -net [get_nets -of_objects [get_ports [$bterm getName]]] \
+            -buffer_name port_buffer]
+        incr added
+    }
+    puts "port buffers: $added inputs buffered again"
+    return $added
+}
