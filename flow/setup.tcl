@@ -92,7 +92,7 @@ proc placed_areas {} {
 # Every signal port meets one buffer (or inverter) and nothing else, so that the block's
 # pins see one known load and drive. Setup repair with free logic may rebuild a cone
 # through a port buffer; kept from repair, the buffers stay.
-proc port_buffer {bterm} {
+proc buffer_of_port {bterm} {
     set net [$bterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
         return ""
@@ -115,7 +115,7 @@ proc bare_ports {} {
         set net [$bterm getNet]
         if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] eq "scan_en"} continue
         if {[llength [$net getITerms]] == 0 || [llength [$net getBTerms]] > 1} continue
-        if {[port_buffer $bterm] eq ""} {
+        if {[buffer_of_port $bterm] eq ""} {
             lappend bare $bterm
         }
     }
@@ -125,7 +125,7 @@ proc bare_ports {} {
 proc keep_port_buffers {} {
     set kept 0
     foreach bterm [[ord::get_db_block] getBTerms] {
-        set buffer [port_buffer $bterm]
+        set buffer [buffer_of_port $bterm]
         if {$buffer ne ""} {
             $buffer setDoNotTouch 1
             incr kept
