@@ -6,7 +6,6 @@ set density $::env(PLACE_DENSITY)
 
 # TIMING-DRIVEN PLACEMENT
 buffer_ports
-keep_port_buffers
 run_hook place
 global_placement -timing_driven -density $density
 
@@ -120,6 +119,8 @@ puts "place: $spares spare cells in [expr {[llength $points] / 3}] clusters"
 # SCAN CHAINS
 # Stitched on the placement itself, so that each shift path is short.
 stitch_chains $::env(SCAN_CHAINS)
+# Port buffers are kept from repair once the stitch has taken the scan outputs' tie
+# buffers out.
 keep_port_buffers
 
 # REPAIR
