@@ -41,7 +41,9 @@ endef
 SYNTH_FILES = tools/synth.tcl flow/settings.mk tools/tools.mk
 # A level's own scripts: its routing settings belong to the route stage, the rest to the floorplan.
 level_files = $(if $(filter route,$(2)),$(wildcard flow/$(1)/route.tcl),$(filter-out %/route.tcl,$(wildcard flow/$(1)/*.tcl)))
-LAYOUT_FILES = flow/setup.tcl $(wildcard tools/hooks/*.tcl)
+# The ECO stage's hook belongs to that stage alone.
+LAYOUT_FILES = flow/setup.tcl $(filter-out %/eco.tcl,$(wildcard tools/hooks/*.tcl))
+ECO_FILES = flow/eco.tcl $(wildcard tools/hooks/eco.tcl)
 CELL_LAYOUTS = $(foreach flavour,$(FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
 
 # VIEWS
@@ -103,11 +105,11 @@ $(ENGINE)/6_route.odb: $(ENGINE)/6_route.key | $(ENGINE)/5_cts.odb
 	$(call run_layout,$(ENGINE_CLOCKED_ENV),flow/route.tcl,$(ENGINE)/6_route.log)
 
 # The last misses are repaired on the routed database.
-$(ENGINE)/6_eco.key: FORCE $(ENGINE)/6_route.key flow/eco.tcl
+$(ENGINE)/6_eco.key: FORCE $(ENGINE)/6_route.key $(ECO_FILES)
 	$(content_key)
 
 $(ENGINE)/6_eco.odb: $(ENGINE)/6_eco.key | $(ENGINE)/6_route.odb
-	$(call run_layout,$(ENGINE)_CLOCKED_ENV),flow/eco.tcl,$(ENGINE)/6_eco.log)
+	$(call run_layout,$(ENGINE_CLOCKED_ENV),flow/eco.tcl,$(ENGINE)/6_eco.log)
 
 $(ENGINE)/6_final.key: FORCE $(ENGINE)/6_eco.key flow/final.tcl
 	$(content_key)
@@ -166,11 +168,11 @@ $(TOP)/6_route.odb: $(TOP)/6_route.key | $(TOP)/5_cts.odb
 	$(call run_layout,$(TOP_CLOCKED_ENV),flow/route.tcl,$(TOP)/6_route.log)
 
 # The last misses are repaired on the routed database.
-$(TOP)/6_eco.key: FORCE $(TOP)/6_route.key flow/eco.tcl
+$(TOP)/6_eco.key: FORCE $(TOP)/6_route.key $(ECO_FILES)
 	$(content_key)
 
 $(TOP)/6_eco.odb: $(TOP)/6_eco.key | $(TOP)/6_route.odb
-	$(call run_layout,$(TOP)_CLOCKED_ENV),flow/eco.tcl,$(TOP)/6_eco.log)
+	$(call run_layout,$(TOP_CLOCKED_ENV),flow/eco.tcl,$(TOP)/6_eco.log)
 
 $(TOP)/6_final.key: FORCE $(TOP)/6_eco.key flow/final.tcl
 	$(content_key)
