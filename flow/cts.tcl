@@ -137,10 +137,12 @@ report_clock_skew -hold >> $results/5_cts_skew.rpt
 # it left the one-stream table loop of the literal decoder 21 ps short; with the logic
 # free it came within 3 ps. Registers keep their names, so equivalence is unaffected.
 # Hold is repaired at both corners with a margin for the routed wires and for flat timing
-# across the levels, which reads block hold a few picoseconds worse.
+# across the levels, which reads block hold a few picoseconds worse. Rebuilt logic can
+# take a port's buffer with it: inputs left without one get a new buffer.
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+buffer_bare_inputs
 detailed_placement
 check_placement
 

@@ -29,10 +29,9 @@ keep_port_buffers
 
 # The repair rounds themselves come from the layout tool's hook; a round that loses slack
 # or adds router markers is taken back there. Hold was repaired with its full margin at
-# global route; here a smaller one keeps hold buffers off the late paths (on route-4's top
-# a margin of 10 ps added 1,248 hold buffers and cost the write-data enable 27 ps).
+# global route and is not repaired again here: on route-4's top, whose hold stood at 9 ps
+# and more, a margin of 10 ps here added 1,248 hold buffers.
 set ::eco_setup_margin $::env(ECO_SETUP_MARGIN)
-set ::eco_hold_margin $::env(ECO_HOLD_MARGIN)
 run_hook eco
 
 # REPORTS

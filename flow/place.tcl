@@ -119,9 +119,6 @@ puts "place: $spares spare cells in [expr {[llength $points] / 3}] clusters"
 # SCAN CHAINS
 # Stitched on the placement itself, so that each shift path is short.
 stitch_chains $::env(SCAN_CHAINS)
-# Port buffers are kept from repair once the stitch has taken the scan outputs' tie
-# buffers out.
-keep_port_buffers
 
 # REPAIR
 estimate_parasitics -placement

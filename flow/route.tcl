@@ -17,6 +17,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+buffer_bare_inputs
 detailed_placement
 global_route -end_incremental -congestion_report_file $results/6_congestion_repair.rpt
 

@@ -35,9 +35,8 @@ TOP_MACROS = fakeram7_256x256
 HOLD_MARGIN = 10
 
 # ECO
-# Setup and hold slack in ps that the repair of the routed design aims for.
+# Setup slack in ps that the repair of the routed design aims for.
 ECO_SETUP_MARGIN = 5
-ECO_HOLD_MARGIN = 5
 
 # GDS
 # $(call run_gds,def,lefs,cell layouts,gds,log)

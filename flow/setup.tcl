@@ -91,7 +91,9 @@ proc placed_areas {} {
 # PORT BUFFERS
 # Every signal port meets one buffer (or inverter) and nothing else, so that the block's
 # pins see one known load and drive. Setup repair with free logic may rebuild a cone
-# through a port buffer; kept from repair, the buffers stay.
+# through a port buffer, so each repair stage puts a buffer back on an input that lost
+# it. Kept from all repair from placement on, the buffers could not be sized; they are
+# kept only in the ECO stage.
 proc buffer_of_port {bterm} {
     set net [$bterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
