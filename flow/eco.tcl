@@ -29,9 +29,10 @@ keep_port_buffers
 
 # The repair rounds themselves come from the layout tool's hook; a round that loses slack
 # or adds router markers is taken back there. Hold was repaired with its full margin at
-# global route and is not repaired again here: on route-4's top, whose hold stood at 9 ps
-# and more, a margin of 10 ps here added 1,248 hold buffers.
-set ::eco_setup_margin $::env(ECO_SETUP_MARGIN)
+# global route, but the extracted wires of the engine's SRAM data inputs read up to 5 ps
+# less; a smaller margin here restores what flat timing needs.
+set ::eco_setup_margin 5.0                ;# ps
+set ::eco_hold_margin 8.0                 ;# ps
 run_hook eco
 
 # REPORTS

@@ -34,10 +34,6 @@ TOP_MACROS = fakeram7_256x256
 # levels, which reads a block's hold a few picoseconds worse than the block alone.
 HOLD_MARGIN = 10
 
-# ECO
-# Setup slack in ps that the repair of the routed design aims for.
-ECO_SETUP_MARGIN = 5
-
 # GDS
 # $(call run_gds,def,lefs,cell layouts,gds,log)
 define run_gds
