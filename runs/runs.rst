@@ -4,6 +4,9 @@ Runs
 One row per run that decided something. Slacks are at the slow corner (SS, 0.63 V, 100 C) in
 ``func`` mode, with ideal clocks before the clock tree. Cells are synthesized standard cells of
 one level (the top's count leaves out the four engines). A dash means the stage was not reached.
+Up to route-4 the flow's final stage timed the routed design on placement estimates, since its
+extraction never reached the timer (``route-5.rst``), so the routed slacks of route-1 to route-4
+are estimates unless marked extracted.
 
 .. list-table::
    :header-rows: 1
@@ -154,10 +157,10 @@ one level (the top's count leaves out the four engines). A dash means the stage 
    * - route-4
      - zdec_engine
      - 06ace08 (flow of 0b3f508)
-     - detailed route, extracted, GDS and views
-     - -14.5 (placed -9.2, tree +4.3)
-     - -0.037
-     - +10.1
+     - detailed route, GDS and views
+     - -14.5 on placement estimates; +10.4 extracted (placed -9.2, tree +4.3)
+     - -0.037; 0 extracted
+     - +10.1; +10.2 extracted
      - 1 edge left to the detailed router
      - 0
      - 97,637
@@ -165,14 +168,47 @@ one level (the top's count leaves out the four engines). A dash means the stage 
    * - route-4
      - zdec_top
      - 06ace08 (flow of 0b3f508)
-     - detailed route, extracted, GDS and views
-     - -13.1 (placed +44.8, tree +4.6)
-     - -0.69
-     - +9.0
+     - detailed route, GDS and views
+     - -13.1 on placement estimates; -14.0 extracted (placed +44.8, tree +4.6)
+     - -0.69; -0.43 extracted
+     - +9.0; +9.1 extracted
      - 352 at global route, cleared by the detailed router
      - 0
      - 82,035
      - -
+   * - signoff-4
+     - zdec_engine
+     - 06ace08 (route-4's layout)
+     - whole sign-off run, recorded: OPEN (drc, electrical)
+     - +16.2 (sign-off)
+     - 0
+     - +8.3
+     - -
+     - 442 (M4 spacing and width, 125 of 621 windows)
+     - 97,615
+     - 16,782 (cells)
+   * - route-5
+     - zdec_engine
+     - 06ace08 (flow of c6c169e)
+     - ECO on the routed design, extracted, GDS and views
+     - +12.4 (before the ECO +12.4)
+     - 0
+     - +9.0 (before the ECO +4.8)
+     - 4 edges left to the detailed router
+     - 0
+     - 97,637
+     - 40,476 (design)
+   * - route-5
+     - zdec_top
+     - 06ace08 (flow of c6c169e)
+     - ECO on the routed design, extracted, GDS and views
+     - +6.0 (before the ECO -20.5)
+     - 0 (before the ECO -0.14)
+     - +8.2
+     - 878 at global route, cleared by the detailed router
+     - 0
+     - 82,035
+     - 311,477 (design)
 
 The records are in this folder: ``place-2.rst``, ``place-3.rst``, ``route-1.rst``, ``signoff-1.rst``,
-``equiv-1.rst``, ``route-2.rst``, ``route-3.rst``, ``signoff-2.rst``, ``route-4.rst``, ``signoff-3.rst``.
+``equiv-1.rst``, ``route-2.rst``, ``route-3.rst``, ``signoff-2.rst``, ``route-4.rst``, ``signoff-3.rst``, ``signoff-4.rst``, ``route-5.rst``.
