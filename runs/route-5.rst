@@ -69,3 +69,31 @@ Both levels routed with 0 router markers, 0 unrouted nets and 0 wiring faults. T
 route still starts with a large overflow in the crossbar channels (878 tracks at the end), which
 the detailed router clears. Cell area: engine 40,476 um2 (68 %), top 311,477 um2 (63 %). The
 whole flow, synthesis to views, took 34 minutes.
+
+Checks on this layout
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - flow gate (``flow/check_flow.py``)
+     - 0 failed; the top's six unread inputs stay listed as unconstrained endpoints
+   * - equivalence of both routed netlists
+     - both EQUIVALENT (about 1 minute each)
+   * - scan shift, and the cut-chain run
+     - 4 engine and 18 top chains pass; the cut chain fails as it must
+   * - flat timing, SS and FF, func and shift
+     - 0 failed: setup +6.0 ps at SS func, hold +3.7 ps at FF
+   * - floorplan check, SLVT share
+     - pass; SLVT 0 % at both levels
+   * - IR split (``make ir-split``)
+     - fail: engine 0.64 % (VDD) and 0.57 % (VSS) against 0.5 %; top 1.39 % and 1.46 %;
+       sums 2.03 % and 2.04 % against 2.5 %
+   * - sign-off, engine, ``--only electrical,slack,structure,clocks``
+     - structure, slack (36 of 36) pass; every port has its buffer, so electrical's only
+       failing item was the now stale pending row for the port buffers, which is removed
+
+Flat hold at FF (+3.7 ps) is 4.5 ps under the top's own +8.2 ps, the difference that the hold
+margin is kept for.
