@@ -87,7 +87,8 @@
       "+test=reset_min",
       "+test=mixed +seed=7",
       "+test=raw",
-      "+test=streams"
+      "+test=streams",
+      "+test=rates"
     ],
     "instance": "dut.u_engine0",
     "timescale": "1ns/1ps"

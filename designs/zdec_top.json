@@ -99,7 +99,8 @@
       "+test=reset_min",
       "+test=mixed +seed=7",
       "+test=raw",
-      "+test=streams"
+      "+test=streams",
+      "+test=rates"
     ],
     "timescale": "1ns/1ps"
   },

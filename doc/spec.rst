@@ -657,7 +657,9 @@ That is 6 cycles, with 2 left for wire stages.
 Shadow fill, at most 264 cycles for each pass (256 row reads plus at most 8 cycles of pipeline),
 from ``fill_req`` in the engine's output register to the last row in its input register. The first
 row follows the same six stages as a match read and the other 255 follow back to back, which gives
-261 cycles. Four engines on four banks fill at once without conflict.
+261 cycles. The design has one wire stage on that path, so the testbench measures 7 cycles for a
+match read and 262 for a fill pass, and checks in every run that a pass takes the match read
+plus 255. Four engines on four banks fill at once without conflict.
 
 Clocks
 ------

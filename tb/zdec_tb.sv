@@ -13,6 +13,7 @@ module zdec_tb;
   localparam int      CPL_HOLD      = 2000;
   localparam int      MRD_BOUND     = 8;         // clk cycles, match-read round trip
   localparam int      FILL_BOUND    = 264;       // clk cycles, one fill pass
+  localparam int      FILL_ROWS     = 256;
   localparam logic [31:0] ID_VALUE  = 32'h5A44_0100;
 
   // Register map
@@ -247,6 +248,7 @@ module zdec_tb;
   bit           ops_abort = 0;
   bit           host_ops = 0;
   bit           host_test = 0;
+  longint       timer_start = 0;
 
   // Reset tracking
   int           rst_low = 0;
@@ -615,6 +617,17 @@ module zdec_tb;
           reg_read(address, read_data);
           $display("INFO: op %0d: register %04h reads %08h", i, address, read_data);
         end
+        8'h07: timer_start = cycle;
+        8'h08: begin
+          wait_all_done();
+          if (!ops_abort) begin
+            $display("INFO: op %0d: records done %0d cycles after op 07, bound %0d", i, cycle - timer_start, data);
+            if (cycle - timer_start > longint'(data)) begin
+              fail($sformatf("op %0d: records took %0d cycles, above the bound of %0d", i, cycle - timer_start,
+                             data));
+            end
+          end
+        end
         8'hFF: i = ops_count;
         default: fail($sformatf("vector error: unknown op %02h at line %0d", op, i));
       endcase
@@ -747,6 +760,7 @@ module zdec_tb;
   // Waits out the work, then checks memory, idle ports and the status and counter registers.
   task automatic finish_work();
     logic [31:0] data;
+    logic [31:0] mrd_max;
     int waited = 0;
     wait_all_done();
     while (!u_mem.idle() && waited < 2000) begin
@@ -779,13 +793,19 @@ module zdec_tb;
 
     // Fixed latencies
     // A dictionary is only ever on one engine, so no bank is shared and both bounds must hold in every run.
-    reg_read(REG_PERF_MRD_MAX, data);
-    if (data > MRD_BOUND) begin
-      fail($sformatf("PERF_MRD_MAX reads %0d, above %0d", data, MRD_BOUND));
+    // The first row of a fill pass takes the path of a match read and the other rows follow back to back,
+    // so where both were measured the fill pass is the match-read round trip plus 255 cycles.
+    reg_read(REG_PERF_MRD_MAX, mrd_max);
+    if (mrd_max > MRD_BOUND) begin
+      fail($sformatf("PERF_MRD_MAX reads %0d, above %0d", mrd_max, MRD_BOUND));
     end
     reg_read(REG_PERF_FILL_MAX, data);
     if (data > FILL_BOUND) begin
       fail($sformatf("PERF_FILL_MAX reads %0d, above %0d", data, FILL_BOUND));
+    end
+    if (mrd_max != 0 && data != 0 && data != mrd_max + FILL_ROWS - 1) begin
+      fail($sformatf("PERF_FILL_MAX reads %0d with PERF_MRD_MAX %0d, expected %0d", data, mrd_max,
+                     mrd_max + FILL_ROWS - 1));
     end
     host_test = 0;
   endtask
@@ -1217,6 +1237,15 @@ module zdec_tb;
       "reset_min": begin
         set_name = "short";
       end
+      // Timed batches: the memory answers every read after a fixed latency and never holds a channel.
+      "rates": begin
+        ready_pct = 100;
+        gap_pct = 0;
+        latency_min = 12;
+        latency_max = 12;
+        desc_gap_pct = 0;
+        cpl_ready_pct = 100;
+      end
       "mixed": begin
         ready_pct = pick(30, 100);
         gap_pct = pick(0, 50);
@@ -1350,7 +1379,7 @@ module zdec_tb;
     check_identity();
     case (test_name)
       "workload": test_workload();
-      "directed", "errors", "reload", "mixed", "raw", "streams": test_plain();
+      "directed", "errors", "reload", "mixed", "raw", "streams", "rates": test_plain();
       "short": test_short();
       "reset_clk": test_reset_clk();
       "reset_reg": test_reset_reg();

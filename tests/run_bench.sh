@@ -23,6 +23,7 @@ runs=(
   "+test=mixed +seed=7"
   "+test=raw"
   "+test=streams"
+  "+test=rates"
 )
 if [ $# -gt 0 ]; then
   selected=()

@@ -302,7 +302,7 @@ def test_window_check_is_off_by_default():
 # COMMITTED VECTORS
 
 def test_vector_sets_agree_with_model():
-    for name in ("workload", "directed", "short", "mixed", "reload", "raw", "streams"):
+    for name in ("workload", "directed", "short", "mixed", "reload", "raw", "streams", "rates"):
         folder = os.path.join(ROOT, "tests", "cases", "vectors", name)
         expected = {}
         tag = 0

@@ -12,6 +12,7 @@ sys.path.insert(0, os.path.join(HERE, "..", "..", "model"))
 sys.path.insert(0, HERE)
 
 import assets  # noqa: E402
+import budget  # noqa: E402
 import encoder as enc  # noqa: E402
 import zdec_model as model  # noqa: E402
 
@@ -52,11 +53,18 @@ OP_DRAIN = 0x03
 OP_WAIT = 0x04
 OP_CHECK = 0x05
 OP_PRINT = 0x06
+OP_MARK = 0x07
+OP_WITHIN = 0x08
 OP_END = 0xFF
 
 TRAIN_SAMPLES = 300
 TRAIN_SIZE = 4096
 CONTENT_SIZES = [8192, 8192, 8192, 8192, 8192, 6000, 8192, 7000]
+
+# TIMED BATCHES
+RATES_RECORDS = 6
+RATES_START = 400
+RATES_MARGIN = 1.1
 
 
 # DICTIONARIES
@@ -180,6 +188,12 @@ class VectorSet:
 
     def wait(self, cycles):
         self.ops.append((OP_WAIT << 152) | cycles)
+
+    def mark(self):
+        self.ops.append(OP_MARK << 152)
+
+    def within(self, cycles):
+        self.ops.append((OP_WITHIN << 152) | cycles)
 
     def load(self, slot, source, reps=None, image_address=None, fail_word=None):
         """Stage a dictionary image and queue its load into bank slot."""
@@ -958,6 +972,76 @@ def build_streams(dicts, check):
     return vectors
 
 
+def single_length_block(loaded, length, count, rng):
+    """One-stream Treeless literals whose codes all have one length, and no sequences."""
+    codes = model.huffman_codes(loaded.huffman)
+    symbols = [symbol for symbol in range(256) if codes[symbol][1] == length]
+    literals = bytes(rng.choice(symbols) for _ in range(count))
+    return explicit_block(literals, [], loaded, "treeless", 1), literals
+
+
+def history_block(loaded, distance, match, rng):
+    """Raw literals, then one match of the record's own output at the given distance."""
+    literals = bytes(rng.randrange(256) for _ in range(distance))
+    seqs = [enc.Seq(distance, match, distance + 3)]
+    return explicit_block(literals, seqs, loaded), expand(literals, seqs, loaded)
+
+
+def rates_bound(vectors, jobs):
+    """Cycles allowed for one engine's records, from the op 07 to the last completion.
+
+    The records pass stages L and S in order at the rates of the cycle budget. A record's
+    Huffman pass starts when the record before it enters L, and S executes one record at a time.
+    """
+    enter_l = leave_l = leave_s = RATES_START
+    for block, slot in jobs:
+        loaded = vectors.slots[slot]
+        result = model.decode_block(block, loaded, model.MAX_RECORD)
+        fill = budget.FILL_PASS if result.literal_mode in ("treeless1", "treeless4") else 0
+        enter_l = max(leave_l, enter_l + fill)
+        leave_l = enter_l + budget.stage_l(result, loaded)
+        leave_s = max(leave_l, leave_s) + budget.stage_s(result, loaded)
+    return int(leave_s * RATES_MARGIN)
+
+
+def build_rates(dicts, check):
+    vectors = VectorSet("rates", dicts, check, 9)
+    load_all(vectors, range(6))
+    rng = vectors.rng
+
+    # One-stream literals whose codes all have one of the three dual-decode lengths of
+    # dictionary 5, on engine 0. A one-stream section holds at most 1,023 bytes with the end mark.
+    loaded = vectors.slots[5]
+    for length in loaded.dual:
+        jobs = []
+        vectors.mark()
+        for _ in range(RATES_RECORDS):
+            block, data = single_length_block(loaded, length, min(1023, (8 * 1023 - 1) // length), rng)
+            vectors.submit(block, 5, data=data, expect=model.OK)
+            jobs.append((block, 5))
+        vectors.within(rates_bound(vectors, jobs))
+
+    # Long matches of the record's own output from the history SRAM, on each engine in turn: one
+    # batch whose sources are whole words (distances that are multiples of 32 bytes), and one
+    # whose sources span two words. Short records of lower dictionaries hold the lower engines,
+    # so that the dispatcher picks engine e for dictionary e.
+    for engine in range(4):
+        for distances in ((64, 96, 128, 160, 192, 224), (49, 50, 52, 53, 97, 101)):
+            vectors.drain()
+            vectors.mark()
+            for slot in range(engine):
+                data = bytes(rng.randrange(256) for _ in range(8))
+                vectors.submit(enc.raw_block(data), slot, data=data, expect=model.OK)
+            jobs = []
+            for distance in distances:
+                block, data = history_block(vectors.slots[engine], distance, 4000, rng)
+                vectors.submit(block, engine, data=data, expect=model.OK)
+                jobs.append((block, engine))
+            vectors.within(rates_bound(vectors, jobs))
+    vectors.finish()
+    return vectors
+
+
 BUILDERS = {
     "workload": build_workload,
     "directed": build_directed,
@@ -967,6 +1051,7 @@ BUILDERS = {
     "mixed": build_mixed,
     "raw": build_raw,
     "streams": build_streams,
+    "rates": build_rates,
 }
 
 
