@@ -1290,24 +1290,25 @@ not yet fixed. Each stays listed until a run shows it closed.
   of the power-on reset, before the synchronized reset reaches ``cpl_valid``, and the RTL's
   assertions could fire before the engines' delayed reset arrives. Both are start state, not
   decoder behaviour. The testbench now judges neither until the power-on reset has acted, and the
-  top's gate simulation then passes from three random starts and from all ones (route-4); the
-  engine's has not been rerun.
-- After routing, the engine's flow report misses the clock by 14.5 ps on input port paths
-  (route-4), because the placer draws about a third of the input port registers more than 20 um
-  from their pins. Sign-off's own slack check passes on the same layout. Repair after the clock
-  tree also took the port buffers off three inputs (``fill_data[6]``, ``[89]`` and ``[93]``),
-  which sign-off's electrical check fails.
-- After routing, the top misses the clock by 13.1 ps (TNS 0.69 ns) on paths into the write
-  master's address registers (route-4), and flat timing reads 6.4 ps on 13 paths. In route-2 the
-  tree clocked the read master's port registers 7 to 32 ps before the mean arrival, 1.7 ps outside
-  the 30 ps that sign-off allows on this kit; route-4 has not been measured for that skew.
+  gate simulation then passes from three random starts and from all ones at both levels (route-4,
+  signoff-4).
+- Up to route-4 the flow's final stage timed the routed design on placement estimates. On their
+  own extraction route-4's engine met the clock by 10.4 ps and its top missed it by 14.0 ps. Since
+  route-5 an ECO stage repairs the routed database, and both levels meet the clock on their own
+  extraction (engine +12.4 ps, top +6.0 ps), as does flat timing (+6.0 ps setup at SS, +3.7 ps
+  hold at FF). Sign-off's timing of route-5's top has not finished.
+- The top's clock tree reaches its registers 650 to 780 ps after the clock port at SS, because the
+  registers are balanced against the engines' internal insertion. With 5% derating, launch and
+  capture differ by about 100 ps on every port path, so a port register clocked at the tree's
+  mean still gives up that much of its budget. The write master's ``axi_wr_wready`` enable, which
+  fans out to about 250 registers, met the clock only after the ECO stage.
 - Six top inputs are never read (``desc_data[127:123]``, reserved, and ``axi_rd_rlast``), and the
   layout tool counts them as unconstrained endpoints.
-- ``make ir-split`` puts the engine at 0.58% on VDD and 0.60% on VSS, over its 0.5% share. The
-  top is at 1.47% and 1.46%, and the sums at 2.05% and 2.06% are within 2.5%. The estimate uses
-  the timer's own activity at the slow corner. With the workload's power at the typical corner,
-  as sign-off computes it, the same engine layout drops about 0.27% and 0.22% (cell powers taken
-  from the previous layout's workload run and matched by instance name).
+- ``make ir-split`` puts the engine at 0.64% on VDD and 0.57% on VSS (route-5), over its 0.5% share.
+  The top is at 1.39% and 1.46%, and the sums at 2.03% and 2.04% are within 2.5%. The estimate uses
+  the timer's own activity at the slow corner (217 mW for an engine). Sign-off's own drop check,
+  with the workload's power at the typical corner (145 mW), reads 0.24% and 0.21% on route-4's
+  engine (signoff-4).
 - The split does not count the drop along the engine's M6 supply pins between the top's M7
   straps. Fed only where those straps land, every 20 um, the engine dropped 2.37% and 2.65% in
   place of 1.59% and 1.90% on the earlier grid. This has not been measured on the present grids.
@@ -1319,4 +1320,18 @@ not yet fixed. Each stays listed until a run shows it closed.
   and ``u_sequences.u_core.third``), so the RTL holds registers that serve no function.
 - The top's equivalence proof depends on the checker reading the synthesis stages. If it drops
   them again, it only says so in its verdict line, and the proof runs to its budget.
-- Sign-off's drop and DRC checks have not been run on the tightened grids of route-4.
+- Sign-off's DRC finds 438 M4.S.2 and 4 M4.W.5 markers on 125 of the engine's 621 windows
+  (signoff-4), where the router meets the fakeram abstracts' M4 pins. The top's DRC has not been
+  run to its end.
+- Ten mutants of the last whole runs survive the testbench. Seven are judged equivalent by reading
+  the RTL, not by proof, because the sign-off command's proofs time out at the top: a reset
+  condition on a field read only while busy, an RLE value read only in RLE mode, a decoder size
+  that a header check keeps above zero, a byte queue rewritten with its own contents, a status
+  loaded one cycle before it is final, a beat count that wraps to zero, and an execution clock
+  gate held open while every register under it holds. Three change timing only: a record's
+  completion one or two cycles early, an FSE pass started later than the RTL does but no later
+  than this specification allows, and a literal count kept for a decided record, which made the
+  directed run 13% slower without a mechanism found.
+- A history match at a distance of 57 to 60 bytes stalls the executor by about 333 cycles a record
+  (about 60%), while 56 and 64 and above do not. The specification names only the same-bank case
+  at offset 32. The workload does not contain such distances, and this has not been analysed.
