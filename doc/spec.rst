@@ -1321,7 +1321,8 @@ not yet fixed. Each stays listed until a run shows it closed.
 - The top's equivalence proof depends on the checker reading the synthesis stages. If it drops
   them again, it only says so in its verdict line, and the proof runs to its budget.
 - Sign-off's DRC finds 438 M4.S.2 and 4 M4.W.5 markers on 125 of the engine's 621 windows
-  (signoff-4), where the router meets the fakeram abstracts' M4 pins. The top's DRC has not been
+  (signoff-4 and signoff-6), where the router meets the fakeram abstracts' M4 pins. Those pins are
+  24 nm squares, under M4's 44 nm minimum width, and the router's wire ends stop 24 nm from them. The top's DRC has not been
   run to its end.
 - Ten mutants of the last whole runs survive the testbench. Seven are judged equivalent by reading
   the RTL, not by proof, because the sign-off command's proofs time out at the top: a reset
