@@ -97,3 +97,23 @@ Checks on this layout
 
 Flat hold at FF (+3.7 ps) is 4.5 ps under the top's own +8.2 ps, the difference that the hold
 margin is kept for.
+
+A run of sign-off's slack check alone on this top (``--only slack``) had finished two of its six
+timing sessions when this record was written, and could not end within the working session.
+Its reports for those two read, with no verdict from the check itself:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup (ps)
+     - hold (ps)
+   * - func, SS
+     - +42.9 (``rst_n`` to the core reset synchronizer)
+     - +25.8
+   * - func, FF
+     - +377.1
+     - +4.2
+
+At SS the engines' clock pins meet the engine view's minimum period with 12.4 ps to spare (route-2
+missed it by 44 ps). Shift mode and the typical corner were not reached.
