@@ -118,7 +118,7 @@ $(ENGINE)/6_final.odb: $(ENGINE)/6_final.key | $(ENGINE)/6_eco.odb
 	$(call run_layout,$(ENGINE_CLOCKED_ENV),flow/final.tcl,$(ENGINE)/6_final.log)
 
 $(ENGINE)/6_final.gds: $(ENGINE)/6_final.odb flow/gds.py
-	$(call run_gds,$(ENGINE)/6_final.def,$(ENGINE_LEFS),$(CELL_LAYOUTS),$@,$(ENGINE)/gds.log)
+	GDS_BLACK_BOXES="$(ENGINE_MACROS)" $(call run_gds,$(ENGINE)/6_final.def,$(ENGINE_LEFS),$(CELL_LAYOUTS),$@,$(ENGINE)/gds.log)
 
 # Each corner's view is written in a session of its own, from the routed design.
 $(ENGINE)/abstract.key: FORCE $(ENGINE)/6_final.key flow/abstract.tcl
@@ -182,7 +182,7 @@ $(TOP)/6_final.odb: $(TOP)/6_final.key | $(TOP)/6_eco.odb
 
 # The engine's routed GDS goes into the top's.
 $(TOP)/6_final.gds: $(TOP)/6_final.odb $(ENGINE)/6_final.gds flow/gds.py
-	$(call run_gds,$(TOP)/6_final.def,$(TOP_LEFS),$(CELL_LAYOUTS) $(ENGINE)/6_final.gds,$@,$(TOP)/gds.log)
+	GDS_BLACK_BOXES="$(ENGINE_MACROS) $(TOP_MACROS)" $(call run_gds,$(TOP)/6_final.def,$(TOP_LEFS),$(CELL_LAYOUTS) $(ENGINE)/6_final.gds,$@,$(TOP)/gds.log)
 
 $(TOP)/abstract.key: FORCE $(TOP)/6_final.key flow/abstract.tcl
 	$(content_key)
