@@ -220,7 +220,18 @@ are estimates unless marked extracted.
      - 442 (M4 spacing and width, 125 of 621 windows)
      - 97,615
      - 16,843 (cells)
+   * - signoff-7
+     - zdec_engine
+     - 06ace08 (route-5's layout, GDS of 29c6436)
+     - sign-off's drc, lvs and macros alone, memories as black boxes
+     - -
+     - -
+     - -
+     - -
+     - 0 (125 of 621 windows)
+     - 97,615
+     - -
 
 The records are in this folder: ``place-2.rst``, ``place-3.rst``, ``route-1.rst``, ``signoff-1.rst``,
 ``equiv-1.rst``, ``route-2.rst``, ``route-3.rst``, ``signoff-2.rst``, ``route-4.rst``, ``signoff-3.rst``, ``signoff-4.rst``, ``route-5.rst``, ``signoff-5.rst``,
-``signoff-6.rst``.
+``signoff-6.rst``, ``signoff-7.rst``.
