@@ -403,11 +403,14 @@ placed at 6,000 to 10,000, stream 4 would write its first literal at 9,000, whic
 History banks
 ~~~~~~~~~~~~~
 
-Output word ``w`` (8 bytes) is written to history bank ``w mod 4``. A match at offset 32 reads word
-``w - 4``, which is in the same bank, in the same cycle. The read takes the bank and the write
-waits in a small buffer, and the executor stalls when that buffer is full. The stall counts in T_S.
-The model's budget below leaves it out, so its T_S is a lower bound until the executor's stalls
-are measured.
+Output word ``w`` (8 bytes) is written to history bank ``w mod 4``. A match at a distance under 48
+bytes takes its source from the last six beats, which are kept in registers, and reads no bank. A
+farther match reads one word, or two where the source is unaligned, and the read takes its banks
+ahead of the write queue, whose head then waits. The executor plans a bank read only while fewer
+than three beats are queued, so a read never needs a beat that is not yet written. Where the two
+words read lie in the banks of the two youngest queued beats, two writes in a row are held and the
+executor stalls (see Known weaknesses). The stall counts in T_S. The model's budget below leaves it
+out, so its T_S is a lower bound.
 
 Units
 ~~~~~
@@ -1320,10 +1323,12 @@ not yet fixed. Each stays listed until a run shows it closed.
   and ``u_sequences.u_core.third``), so the RTL holds registers that serve no function.
 - The top's equivalence proof depends on the checker reading the synthesis stages. If it drops
   them again, it only says so in its verdict line, and the proof runs to its budget.
-- Sign-off's DRC finds 438 M4.S.2 and 4 M4.W.5 markers on 125 of the engine's 621 windows
-  (signoff-4 and signoff-6), where the router meets the fakeram abstracts' M4 pins. Those pins are
-  24 nm squares, under M4's 44 nm minimum width, and the router's wire ends stop 24 nm from them. The top's DRC has not been
-  run to its end.
+- The kit has no layout for the memory macros, so the GDS holds each as an empty cell of its
+  name (a black box), to be replaced by the memory's own layout at integration. The router's wires
+  end on the LEF pin squares at the macro's edge, and no DRC has been run with a memory's real pin
+  shapes. Until the flow of 29c6436 the GDS drew the abstracts' pin squares and M4 supply stripes,
+  which gave 438 M4.S.2 and 4 M4.W.5 markers on the engine (signoff-6). On the new GDS the engine's
+  DRC is clean on the 125 of its 621 windows that sign-off runs (signoff-7).
 - Ten mutants of the last whole runs survive the testbench. Seven are judged equivalent by reading
   the RTL, not by proof, because the sign-off command's proofs time out at the top: a reset
   condition on a field read only while busy, an RLE value read only in RLE mode, a decoder size
@@ -1333,6 +1338,19 @@ not yet fixed. Each stays listed until a run shows it closed.
   completion one or two cycles early, an FSE pass started later than the RTL does but no later
   than this specification allows, and a literal count kept for a decided record, which made the
   directed run 13% slower without a mechanism found.
-- A history match at a distance of 57 to 60 bytes stalls the executor by about 333 cycles a record
-  (about 60%), while 56 and 64 and above do not. The specification names only the same-bank case
-  at offset 32. The workload does not contain such distances, and this has not been analysed.
+- A long history match stalls the executor when its two source words lie in the banks of the two
+  youngest beats in the write queue. That holds at distances of 57 to 63 bytes and again every 32
+  bytes (89 to 95, 121 to 127 and so on up to 8 KB). After two blocked writes the queue holds the
+  three beats at which no bank read is planned, and the beats still in the pipeline keep it there
+  for four cycles, so the executor moves 6 beats in every 10 cycles. In
+  ``tests/history_sweep/run.sh`` (records of one 4,000-byte match each, at the ``rates`` run's
+  memory timing) these distances take about 333 cycles a record more than their neighbours (857
+  against 524 at 57 to 63 bytes), and every output compares equal. The workload holds 910 such
+  matches, nearly all under 16 bytes, which cost it a few cycles a record, but a stream of
+  fixed-size structures whose size falls in this class would be slowed in full. The fix is to let a
+  bank read at a distance of 56 or more go with three beats queued, since its source words are then
+  written, and to deepen the write queue from five to six entries
+  (``tests/history_sweep/write_queue.patch``, not in the frozen RTL). The same script run on a copy
+  with the patch brings every such distance to its neighbours' figure, and the workload from 19.48
+  to 19.92 bytes a cycle over seeds 1 to 8 to 19.57 to 19.99 (19.81 to 19.91 at seed 1). Its timing,
+  equivalence and the other bench runs were not checked.
