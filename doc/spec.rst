@@ -1328,7 +1328,8 @@ not yet fixed. Each stays listed until a run shows it closed.
   end on the LEF pin squares at the macro's edge, and no DRC has been run with a memory's real pin
   shapes. Until the flow of 29c6436 the GDS drew the abstracts' pin squares and M4 supply stripes,
   which gave 438 M4.S.2 and 4 M4.W.5 markers on the engine (signoff-6). On the new GDS the engine's
-  DRC is clean on the 125 of its 621 windows that sign-off runs (signoff-7).
+  DRC is clean on the 125 of its 621 windows that sign-off runs (signoff-7), and the top's on 1,012
+  of its 5,056 (signoff-8). The other windows have not been run.
 - Ten mutants of the last whole runs survive the testbench. Seven are judged equivalent by reading
   the RTL, not by proof, because the sign-off command's proofs time out at the top: a reset
   condition on a field read only while busy, an RLE value read only in RLE mode, a decoder size
