@@ -43,5 +43,22 @@ The deck found no marker outside the 16 rules that stock blocks also break, on 1
 the top had finished and which this run made stale. The row is removed. The other 4,044 windows
 were not run.
 
-Not yet judged when this record was written: the six timing sessions (shift at FF and TT had
-ended), power, drop, electrical, clocks, levels, goals and the run's record.
+Timing and the stop
+-------------------
+
+The top's timing runs one session of 19 to 28 minutes for each mode and corner, one at a time. Four
+had ended when the working session had to stop, and the run was stopped with it at 04:55, in its
+power check. The worst paths of the ended sessions, from their reports (in ns; the slack check
+gives its verdict only over all six)::
+
+    session     setup    worst setup path                          hold     engine clock pins
+    shift/FF    4.8288   u_reg_port.request_addr[7] -> u_reg       0.0042   min period met by 4.41
+    shift/TT    4.7631   u_reg_port.request_addr[7] -> u_reg       0.0129   min period met by 4.33
+    func/FF     0.3771   rst_n -> u_core_reset.u_sync.stage1       0.0042   min period met by 0.242
+    func/SS     0.0429   rst_n -> u_core_reset.u_sync.stage1       0.0258   min period met by 0.0124
+
+Slew and capacitance were within their limits in all four (worst slew slack 124 ps at SS, on a
+content bank's clock pin). The hold figure at FF, +4.2 ps on ``axi_rd_rdata[59]``, is the
+smallest margin. Not run: func/TT and shift/SS, and the checks after them (power, drop,
+electrical, clocks, sdc, constrained, exceptions, levels, goals, record). The run needs about five
+hours on this machine and must start at the beginning of a working session.
