@@ -34,6 +34,8 @@ Lines so far::
     FAIL  drc          3 of 4 items passed
             fail pending/*: nothing fails under the pending row zdec_top:drc: remove the row
             note: the deck ran on 1012 of the die's 5056 windows; --seed draws others
+    PASS  macros       11 of 11 items passed
+    PASS  power        4 of 4 items passed
 
 DRC
 ---
@@ -47,8 +49,10 @@ Timing and the stop
 -------------------
 
 The top's timing runs one session of 19 to 28 minutes for each mode and corner, one at a time. Four
-had ended when the working session had to stop, and the run was stopped with it at 04:55, in its
-power check. The worst paths of the ended sessions, from their reports (in ns; the slack check
+had ended when the working session had to stop, and the run was stopped with it at 05:10, in its
+drop check, after power had passed (4 of 4 items; the notes say that the activity leaves out
+glitch power and that the banks' and engines' power is what their views state, so power and drop
+are estimates). The worst paths of the ended sessions, from their reports (in ns; the slack check
 gives its verdict only over all six)::
 
     session     setup    worst setup path                          hold     engine clock pins
@@ -59,6 +63,6 @@ gives its verdict only over all six)::
 
 Slew and capacitance were within their limits in all four (worst slew slack 124 ps at SS, on a
 content bank's clock pin). The hold figure at FF, +4.2 ps on ``axi_rd_rdata[59]``, is the
-smallest margin. Not run: func/TT and shift/SS, and the checks after them (power, drop,
-electrical, clocks, sdc, constrained, exceptions, levels, goals, record). The run needs about five
+smallest margin. Not run: func/TT and shift/SS, and the checks after them (drop, electrical,
+clocks, sdc, constrained, exceptions, levels, goals, record). The run needs about five
 hours on this machine and must start at the beginning of a working session.
