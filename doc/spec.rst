@@ -1332,15 +1332,28 @@ not yet fixed. Each stays listed until a run shows it closed.
   which gave 438 M4.S.2 and 4 M4.W.5 markers on the engine (signoff-6). On the new GDS the engine's
   DRC is clean on the 125 of its 621 windows that sign-off runs (signoff-7), and the top's on 1,012
   of its 5,056 (signoff-8). The other windows have not been run.
-- Ten mutants of the last whole runs survive the testbench. Seven are judged equivalent by reading
-  the RTL, not by proof, because the sign-off command's proofs time out at the top: a reset
-  condition on a field read only while busy, an RLE value read only in RLE mode, a decoder size
-  that a header check keeps above zero, a byte queue rewritten with its own contents, a status
-  loaded one cycle before it is final, a beat count that wraps to zero, and an execution clock
-  gate held open while every register under it holds. Three change timing only: a record's
-  completion one or two cycles early, an FSE pass started later than the RTL does but no later
-  than this specification allows, and a literal count kept for a decided record, which made the
-  directed run 13% slower without a mechanism found.
+- Ten mutants of the last whole runs survive the testbench (five at each level). We applied each
+  by hand to a copy of the RTL, as the sign-off command describes it, and ran that copy in a
+  scratch comparison, which is not kept in this repository: in lockstep beside the design through
+  the 12 bench runs, with every port compared in every cycle. That is a simulation, not a proof,
+  because the sign-off command's proofs time out at the top. Seven showed no difference at any
+  port: a reset condition on a field read only while busy, an RLE value read only in RLE mode, a
+  decoder size that a header check keeps above zero, a byte queue rewritten with its own
+  contents, a status loaded one cycle before it is final, a beat count that wraps to zero, and an
+  execution clock gate held open while every register under it holds. Two change timing only, and
+  no rule of this specification bounds them: a record's completion one or two cycles early on an
+  OVERFLOW or CORRUPT record (still after its last output beat), and an FSE pass that starts when
+  the record ahead enters L, which is the schedule this specification states, rather than earlier
+  as the RTL does (12.7% more cycles in the old directed run).
+- The tenth, engine mutant 105, keeps the literal count of a record decided by its sequences
+  header. Applied by hand with the record's mode and segment counts kept too, it frees
+  literal-buffer space that the record never used, so a later block overwrites rows that the
+  executor has not read. The directed set now holds four such records, each followed by two 8 KB
+  RLE blocks, and catches that version in two of its four turns (the catch depends on the
+  literal-buffer arbitration, so an RTL timing change could hide it). The sign-off command's own
+  mutant 105 changes the 14-bit count alone, and it still survives the new set (signoff-10): its
+  directed run takes the same 52,510 cycles as the design. Its effect at the ports is not known, and it shows that a copy applied by hand from the command's
+  description can differ from the command's mutant.
 - A long history match stalls the executor when its two source words lie in the banks of the two
   youngest beats in the write queue. That holds at distances of 57 to 63 bytes and again every 32
   bytes (89 to 95, 121 to 127 and so on up to 8 KB). After two blocked writes the queue holds the

@@ -611,6 +611,20 @@ def build_directed(dicts, check):
                 enc.Seq(8, 700, 50 + 3), enc.Seq(0, 300, 1)]
         data = expand(literals, seqs, loaded)
         vectors.submit(explicit_block(literals, seqs, loaded), slot, data=data, expect=model.OK)
+
+    # Records decided by their sequences header after their literals header was read, each
+    # followed by two RLE blocks of 8,192 bytes that stop at 64 bytes of output. A decided
+    # record takes no literal-buffer space, so the second block's first rows fall on the first
+    # block's rows and must wait until the executor has read them. Each turn starts after a
+    # drain, so that its records go to engine 0.
+    for turn, count in enumerate((2000, 4000, 6000, 8000)):
+        vectors.drain()
+        modes, expect = ((0x80, model.SOFTWARE), (0x01, model.CORRUPT))[turn % 2]
+        section = enc.plain_literals_header(model.LIT_RLE, count) + b"q" + bytes([1, modes, 0x21])
+        vectors.submit(enc.compressed_block(section, b""), 0, capacity=64, lane=0, expect=expect)
+        for value in (0x11 + turn, 0x61 + turn):
+            vectors.submit(enc.rle_block(value, 8192), 0, capacity=64, data=bytes([value]) * 8192,
+                           lane=0, expect=model.OVERFLOW)
     vectors.finish()
     return vectors
 
