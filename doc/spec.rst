@@ -1299,9 +1299,12 @@ not yet fixed. Each stays listed until a run shows it closed.
   own extraction route-4's engine met the clock by 10.4 ps and its top missed it by 14.0 ps. Since
   route-5 an ECO stage repairs the routed database, and both levels meet the clock on their own
   extraction (engine +12.4 ps, top +6.0 ps), as does flat timing (+6.0 ps setup at SS, +3.7 ps
-  hold at FF). Sign-off timed route-5's top in four of its six sessions (signoff-8), all met,
-  with hold +4.2 ps at FF the smallest margin. Func mode at TT and shift mode at SS have not been
-  run.
+  hold at FF). Sign-off timed route-5's top in all six of its sessions (signoff-9), all met,
+  with hold +4.2 ps at FF the smallest margin.
+- Sign-off's routing check finds rule markers in route-5's top that the router and its own
+  checker do not: 244 on the first eight of its strips (signoff-9), mostly LEF58 end-of-line
+  keep-out and spacing on M2 and M3, in the channel between the western engines and the spine.
+  The cause is not found. The engine's routing check passed on the same flow (signoff-6).
 - The top's clock tree reaches its registers 650 to 780 ps after the clock port at SS, because the
   registers are balanced against the engines' internal insertion. With 5% derating, launch and
   capture differ by about 100 ps on every port path, so a port register clocked at the tree's
