@@ -82,8 +82,9 @@ The routing check reads the layout back and checks it for the routing rules in v
 one at a time. Its first eight strips, from the die's west edge to x = 372 um, held 244 markers,
 all between or within signal nets and none on a block: 147 LEF58 end-of-line keep-out, 28
 corner, 26 metal spacing, 22 minimum step or area and 21 LEF58 spacing end-of-line, on M2 (94),
-M3 (94), M4 (10), M5 (17), M6 (28) and M7 (1). Most lie in the channel between the western
-engines and the spine, from x = 320 to 345 um, which the crossbar crosses::
+M3 (94), M4 (10), M5 (17), M6 (28) and M7 (1). Most lie from x = 320 to 345 um, in the
+spine's western crossbar channel (x = 317 to 356 um), where the bank read data and the load bus
+run north-south::
 
     strip (um)        markers
     0 - 74               0
@@ -96,7 +97,12 @@ engines and the spine, from x = 320 to 345 um, which the crossbar crosses::
     347 - 372           81
 
 The router ended route-5 with 0 markers, and its own checker, run by hand on the same database,
-counts 0 on the strip from 309 to 331 um and 0 over the whole die. The cause of the difference is
-not found. The engine's routing check passed with 0 violations on the same flow (signoff-6).
+counts 0 on the strip from 309 to 331 um and 0 over the whole die. Of the 166 nets that the markers name, 164 have the same wires
+in the detailed route's DEF (``6_route.def``) as in the final one, so the markers come from the
+detailed route and not from the ECO stage. The first marker read by hand, an
+end-of-line keep-out on M2 at (324.923, 15.516), lies on the edge of a short M2 patch that the
+router added to one of its two nets (a ``RECT`` in the DEF), and 143 of the 166 nets carry such
+patches, against 53% of all the top's nets. The cause of the difference between the two checkers
+is not yet found. The engine's routing check passed with 0 violations on the same flow (signoff-6).
 The markers are listed as the pending row ``zdec_top:routing:rules``, written after the run
 started, so this run fails on them.
