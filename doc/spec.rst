@@ -1302,7 +1302,7 @@ not yet fixed. Each stays listed until a run shows it closed.
   hold at FF). Sign-off timed route-5's top in all six of its sessions (signoff-9), all met,
   with hold +4.2 ps at FF the smallest margin.
 - Sign-off's routing check finds rule markers in route-5's top that the router and its own
-  checker do not: 244 on the first eight of its strips (signoff-9), mostly LEF58 end-of-line
+  checker do not: 257 on the first nine of its strips (signoff-9), mostly LEF58 end-of-line
   keep-out and spacing on M2 and M3, in the western crossbar channel of the spine.
   The cause is not found. The engine's routing check passed on the same flow (signoff-6).
 - The top's clock tree reaches its registers 650 to 780 ps after the clock port at SS, because the

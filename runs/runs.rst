@@ -245,7 +245,7 @@ are estimates unless marked extracted.
    * - signoff-9
      - zdec_top
      - 06ace08 (route-5's layout, GDS of 29c6436)
-     - whole sign-off run, recorded
+     - whole sign-off run, stopped after 5 h 54 min
      - see ``signoff-9.rst``
      - -
      - -

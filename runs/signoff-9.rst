@@ -1,13 +1,14 @@
-signoff-9: the top's whole sign-off run on route-5, to its verdict
-==================================================================
+signoff-9: the top's second whole sign-off run on route-5
+=========================================================
 
 ``signoff run signoff/zdec_top.toml -j 12 --record`` on route-5's top (RTL 06ace08, flow of
 c6c169e, GDS of 29c6436 with the memories as black boxes) and the engine's views of the same
 layout, in the clone that built route-5. The configuration, bench and pending rows were those of
 2cf2cd7, the inputs of signoff-8 with the stale DRC row removed. The run started at 06:21 with 48 GB
-of swap and ran alone on the machine but for short simulations, and was still running when the working session had to stop (see the end).
+of swap and ran alone on the machine but for short simulations and signoff-10. It was still
+running when the working session had to stop (see the end).
 
-Lines, up to the time of writing (the mutant survivors' notes left out)::
+Lines at the stop (the mutant survivors' notes left out)::
 
     N/A   rebuilt      no [[rebuilt]] view is listed
     N/A   frozen       the configuration freezes nothing
@@ -56,6 +57,10 @@ Lines, up to the time of writing (the mutant survivors' notes left out)::
     PASS  power        4 of 4 items passed, 17809 s
             note: activity comes from a run without cell delays, so glitch power is left out
             note: the power of fakeram7_256x256, zdec_engine is only what Liberty and power.macro_mw state, if anything, so power and IR drop are estimates
+    PASS  macros       11 of 11 items passed, 20476 s
+            note: fakeram_256x128 is not placed at this level, so its views were not compared
+            note: fakeram_256x64 is not placed at this level, so its views were not compared
+            note: fakeram7_256x34 is not placed at this level, so its views were not compared
 
 Timing
 ------
@@ -79,10 +84,10 @@ Routing
 -------
 
 The routing check reads the layout back and checks it for the routing rules in vertical strips,
-one at a time. Its first eight strips, from the die's west edge to x = 372 um, held 244 markers,
-all between or within signal nets and none on a block: 147 LEF58 end-of-line keep-out, 28
-corner, 26 metal spacing, 22 minimum step or area and 21 LEF58 spacing end-of-line, on M2 (94),
-M3 (94), M4 (10), M5 (17), M6 (28) and M7 (1). Most lie from x = 320 to 345 um, in the
+one at a time. Its first nine strips, from the die's west edge to x = 406 um, held 257 markers,
+all between or within signal nets and none on a block: 153 LEF58 end-of-line keep-out, 29
+corner, 27 metal spacing, 25 minimum step or area and 23 LEF58 spacing end-of-line, on M2 (95),
+M3 (96), M4 (19), M5 (18), M6 (28) and M7 (1). Most lie from x = 320 to 345 um, in the
 spine's western crossbar channel (x = 317 to 356 um), where the bank read data and the load bus
 run north-south::
 
@@ -95,9 +100,10 @@ run north-south::
     309 - 331           90
     331 - 347           43
     347 - 372           81
+    372 - 406           13
 
 The router ended route-5 with 0 markers, and its own checker, run by hand on the same database,
-counts 0 on the strip from 309 to 331 um and 0 over the whole die. Of the 166 nets that the markers name, 164 have the same wires
+counts 0 on the strip from 309 to 331 um and 0 over the whole die. Of the 166 nets that the first eight strips' markers name, 164 have the same wires
 in the detailed route's DEF (``6_route.def``) as in the final one, so the markers come from the
 detailed route and not from the ECO stage. The first marker read by hand, an
 end-of-line keep-out on M2 at (324.923, 15.516), lies on the edge of a short M2 patch that the
@@ -106,3 +112,13 @@ patches, against 53% of all the top's nets. The cause of the difference between 
 is not yet found. The engine's routing check passed with 0 violations on the same flow (signoff-6).
 The markers are listed as the pending row ``zdec_top:routing:rules``, written after the run
 started, so this run fails on them.
+
+The stop
+--------
+
+The working session had to stop at 12:15, and the run was stopped with it, 5 h 54 min in. By then
+macros had passed as well, the drop check had finished VDD and was on VSS, and the routing check
+was on its tenth strip. Not run to their end: ir, routing, clocks, sdc, constrained, exceptions,
+levels, goals and record, so the run has no verdict and ``runs/signoff.csv`` is not updated. The
+drop check alone takes over 45 minutes a rail here, and the whole run needs about seven hours on
+this machine.
