@@ -1303,8 +1303,13 @@ not yet fixed. Each stays listed until a run shows it closed.
   with hold +4.2 ps at FF the smallest margin.
 - Sign-off's routing check finds rule markers in route-5's top that the router and its own
   checker do not: 257 on the first nine of its strips (signoff-9), mostly LEF58 end-of-line
-  keep-out and spacing on M2 and M3, in the western crossbar channel of the spine.
-  The cause is not found. The engine's routing check passed on the same flow (signoff-6).
+  keep-out and spacing on M2 and M3, in the western crossbar channel of the spine. Its rule
+  engine, OpenROAD's ``drt::check_drc``, was seen to report a spacing fault inside one solid
+  wire and to move its verdicts with the gcell grid: all 35 markers of a sample that reproduce
+  on their own nets vanish when only the grid moves (routing-rules-1). The miss is listed as a
+  tool fault, and the router's own rule check (0 on the whole die) stands in. Only a sample was
+  tested, from another run under the router's grid, so a true fault among the 257 is not ruled
+  out. The engine's routing check passed on the same flow (signoff-6).
 - The top's clock tree reaches its registers 650 to 780 ps after the clock port at SS, because the
   registers are balanced against the engines' internal insertion. With 5% derating, launch and
   capture differ by about 100 ps on every port path, so a port register clocked at the tree's

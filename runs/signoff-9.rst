@@ -110,6 +110,8 @@ end-of-line keep-out on M2 at (324.923, 15.516), lies on the edge of a short M2 
 router added to one of its two nets (a ``RECT`` in the DEF), and 143 of the 166 nets carry such
 patches, against 53% of all the top's nets. The cause of the difference between the two checkers
 is not yet found. The engine's routing check passed with 0 violations on the same flow (signoff-6).
+Later, ``routing-rules-1.rst`` found that the check's rule engine moves its verdicts with the gcell
+grid, and the row became a tool fault.
 The markers are listed as the pending row ``zdec_top:routing:rules``, written after the run
 started, so this run fails on them.
 

@@ -1,0 +1,92 @@
+routing-rules-1: the routing check's markers on the top move with the gcell grid
+=================================================================================
+
+Question: why does the sign-off routing check report rule markers on route-5's top (257 on its
+first nine strips in signoff-9, mostly in the spine's western crossbar channel) where the router
+and its own checker report none?
+
+The sign-off routing check reads the layout back into OpenROAD, sets a gcell grid of 2,428 nm
+(its 17 um tile over 7) from the die's origin, and runs OpenROAD's ``drt::check_drc`` over one
+vertical strip at a time (its strip scripts were read in signoff-9's routing folder). Everything
+below was run with the installed OpenROAD (``openroad``) on route-5's top, 13:15 to 13:35 on
+2026-12-25; the layouts were not changed.
+
+Step 1: the whole channel under the router's grid
+-------------------------------------------------
+
+The same read-back as the sign-off check (its ``final.odb`` and ``nets.def`` of signoff-9), but
+with the router's own gcell grid (570 nm, origin 0), checked over x = 300 to 380 um and the full
+height: 777 markers (471 LEF58 end-of-line keep-out, 107 metal spacing, 98 corner spacing, 76
+LEF58 spacing end-of-line, 25 minimum width), 10 minutes and 30 GB. So the markers are not an
+effect of the check's coarser grid alone. A run under the check's own grid over the same box was
+stopped for memory, since sign-off run signoff-11 was starting beside it.
+
+Step 2: the markers on their own nets, under two grids
+------------------------------------------------------
+
+Forty markers were drawn at random from step 1's report (seed 7). For each, a DEF was written
+with only the marker's source nets, copied from route-5's final DEF with their pin lists dropped
+and no cells, under the router's grid once at origin 0 and once at origin 285 nm (half a gcell).
+The only difference between the two files of a pair is the ``GCELLGRID`` lines. Scratch scripts,
+not kept: the committed probe below repeats the decisive cases.
+
+- 35 of the 40 markers reproduce on their nets alone at origin 0 (two need other nets; three
+  DEFs did not read, for names that the scratch copier did not escape).
+- All 35 vanish at origin 285: none of them is reported when only the grid moves. Twelve of the
+  35 lie between two nets (corner spacing and end-of-line keep-out on M2 to M7), 23 within one
+  net (metal spacing and end-of-line keep-out between the via enclosures of one wire).
+
+Step 3: a solid wire, and the first marker of signoff-9
+-------------------------------------------------------
+
+``tests/checker_grid/run.sh`` (committed) writes three small DEFs, each under two grids that
+differ only in origin, and runs OpenROAD's checker and the router's checker
+(``tools/router_check.sh``) on each. Output of the committed script::
+
+    case             step    origin  markers (type layer xcount)
+    solid            570     0       openroad  Min Area M2 x2, Lef58EolKeepOut M3 x3, Metal Spacing M3 x1
+    solid            570     0       router    Min Area M2 x2
+    solid            570     285     openroad  Min Area M2 x2
+    solid            570     285     router    Min Area M2 x2
+    control          570     0       openroad  Metal Spacing M3 x1
+    control          570     0       router    RightWayOnGridOnly M3 x1, Metal Spacing M3 x1
+    control          570     285     openroad  Metal Spacing M3 x1
+    control          570     285     router    RightWayOnGridOnly M3 x1, Metal Spacing M3 x1
+    pair             2428    0       openroad  Min Area M1 x5, Lef58EolKeepOut M2 x1
+    pair             2428    0       router    Min Area M1 x5
+    pair             2428    1214    openroad  Min Area M1 x5
+    pair             2428    1214    router    Min Area M1 x5
+
+- ``solid`` is one net: an 18 nm M3 wire from y = 93.807 to 93.915 um with two VIA23 on it, 36
+  nm apart, at x = 329.193 um. Its M3 is one solid rectangle, which no spacing or end-of-line
+  rule can fault, yet OpenROAD's checker reports M3 spacing and end-of-line keep-out between the
+  two via enclosures under the grid at origin 0, and nothing with the origin at 285 nm. A scan of
+  the same shape over 278 M3 tracks from x = 324.0 to 334.0 um flagged only x = 329.157 and
+  329.193 um under the 570 nm grid, and only x = 325.413 um under a 600 nm grid. The two Min
+  Area markers on M2 are true: the via enclosures there have no M2 wire.
+- ``control`` is two parallel M3 wires 9 nm apart, a true spacing fault: both checkers find it
+  under both grids (the router also notes that the second wire is off its track).
+- ``pair`` holds the two nets of signoff-9's first marker (net475 and net105912, an end-of-line
+  keep-out on M2 at 324.923, 15.516 um), copied from route-5's final DEF. OpenROAD's checker
+  reports it under the sign-off check's grid (2,428 nm from origin 0) and not with that grid
+  moved by half a gcell. The Min Area markers on M1 are the lone VIA12 enclosures of the pins,
+  whose cells the probe leaves out.
+
+Finding and what stands in
+--------------------------
+
+The sign-off routing check's rule engine gives verdicts on fixed metal that depend on where the
+gcell grid falls, and it reports a spacing fault inside one solid wire. Its markers on the top
+therefore cannot be taken as a reading of the layout, and the miss is listed as a tool fault in
+``signoff/pending`` (row ``zdec_top:routing:rules``, reason beginning ``tool:``). Not shown: that
+every one of the 257 markers of signoff-9 is of this kind. Only 40 markers of another
+run under another grid were sampled, two of those did not reproduce on their own nets, and three
+were not run; a true fault could hide among the rest. The cause inside the checker was not
+looked for.
+
+The check that stands in is the router's own rule check on the final, filled database over the
+whole die (``tools/hooks/final.tcl``), whose count the flow gate (``flow/check_flow.py``) fails on
+unless it is listed: route-5's top gives 0. The gate was seen to fail on a bad input: with
+route-5's top reports copied and ``router_violations`` set to 3, ``flow/check_flow.py`` printed
+``FAIL flow.zdec_top.router_violations 3`` and ``flow gate: 1 failed`` and exited 1. The router's
+checker itself finds the control's true spacing fault (above).
