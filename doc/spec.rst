@@ -1305,9 +1305,9 @@ not yet fixed. Each stays listed until a run shows it closed.
   checker do not: 257 on the first nine of its strips (signoff-9), mostly LEF58 end-of-line
   keep-out and spacing on M2 and M3, in the western crossbar channel of the spine. Its rule
   engine, OpenROAD's ``drt::check_drc``, was seen to report a spacing fault inside one solid
-  wire and to move its verdicts with the gcell grid: all 35 markers of a sample that reproduce
-  on their own nets vanish when only the grid moves (routing-rules-1). The miss is listed as a
-  tool fault, and the router's own rule check (0 on the whole die) stands in. Only a sample was
+  wire and to move its verdicts with the gcell grid. Of 40 sampled markers, the 38 that
+  reproduce on their own nets all vanish when only the grid moves (routing-rules-1). The miss is
+  listed as a tool fault, and the router's own rule check (0 on the whole die) stands in. Only a sample was
   tested, from another run under the router's grid, so a true fault among the 257 is not ruled
   out. The engine's routing check passed on the same flow (signoff-6).
 - The top's clock tree reaches its registers 650 to 780 ps after the clock port at SS, because the

@@ -30,10 +30,10 @@ and no cells, under the router's grid once at origin 0 and once at origin 285 nm
 The only difference between the two files of a pair is the ``GCELLGRID`` lines. Scratch scripts,
 not kept: the committed probe below repeats the decisive cases.
 
-- 35 of the 40 markers reproduce on their nets alone at origin 0 (two need other nets; three
-  DEFs did not read, for names that the scratch copier did not escape).
-- All 35 vanish at origin 285: none of them is reported when only the grid moves. Twelve of the
-  35 lie between two nets (corner spacing and end-of-line keep-out on M2 to M7), 23 within one
+- 38 of the 40 markers reproduce on their nets alone at origin 0. The other two (a corner
+  spacing and a metal spacing within one net) need shapes of other nets.
+- All 38 vanish at origin 285: none of them is reported when only the grid moves. Fourteen of the
+  38 lie between two nets (corner spacing and end-of-line keep-out on M2 to M7), 24 within one
   net (metal spacing and end-of-line keep-out between the via enclosures of one wire).
 
 Step 3: a solid wire, and the first marker of signoff-9
@@ -79,9 +79,9 @@ The sign-off routing check's rule engine gives verdicts on fixed metal that depe
 gcell grid falls, and it reports a spacing fault inside one solid wire. Its markers on the top
 therefore cannot be taken as a reading of the layout, and the miss is listed as a tool fault in
 ``signoff/pending`` (row ``zdec_top:routing:rules``, reason beginning ``tool:``). Not shown: that
-every one of the 257 markers of signoff-9 is of this kind. Only 40 markers of another
-run under another grid were sampled, two of those did not reproduce on their own nets, and three
-were not run; a true fault could hide among the rest. The cause inside the checker was not
+every one of the 257 markers of signoff-9 is of this kind. Only 40 markers of another run under
+another grid were sampled, and two of those did not reproduce on their own nets, so a true fault
+could hide among the rest. The cause inside the checker was not
 looked for.
 
 The check that stands in is the router's own rule check on the final, filled database over the
