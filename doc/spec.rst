@@ -1359,9 +1359,15 @@ not yet fixed. Each stays listed until a run shows it closed.
   executor has not read. The directed set now holds four such records, each followed by two 8 KB
   RLE blocks, and catches that version in two of its four turns (the catch depends on the
   literal-buffer arbitration, so an RTL timing change could hide it). The sign-off command's own
-  mutant 105 changes the 14-bit count alone, and it still survives the new set (signoff-10): its
-  directed run takes the same 52,510 cycles as the design. Its effect at the ports is not known, and it shows that a copy applied by hand from the command's
-  description can differ from the command's mutant.
+  mutant 105 changes the 14-bit count alone, and it still survives the new set (signoff-10).
+  Applied by hand in that form, it was run in lockstep beside the design through the 12 bench
+  runs (a scratch comparison, not kept): engine 0's outputs match in every cycle of every run. The
+  kept count reaches the sequence stage as ``seq_cmd.lit_count`` and makes its literal executor
+  report a finish for the decided record, which moves the executor's free position by 1 to 15
+  bytes for up to 1,394 cycles in three runs, but the slot clamps that position to the record's
+  literal floor, so the free position that reaches the literal writer is the same. We judge it to
+  have no effect at the ports. That is a simulation, not a proof, and it also shows that a copy
+  applied by hand from the command's description can differ from the command's mutant.
 - A long history match stalls the executor when its two source words lie in the banks of the two
   youngest beats in the write queue. That holds at distances of 57 to 63 bytes and again every 32
   bytes (89 to 95, 121 to 127 and so on up to 8 KB). After two blocked writes the queue holds the
