@@ -72,6 +72,17 @@ differ only in origin, and runs OpenROAD's checker and the router's checker
   moved by half a gcell. The Min Area markers on M1 are the lone VIA12 enclosures of the pins,
   whose cells the probe leaves out.
 
+Step 4: signoff-11's own markers under the check's own grid
+-----------------------------------------------------------
+
+The top's next whole run (``signoff-11.rst``) wrote its routing check's read-back (``nets.def``)
+and its strip reports again. All 15 markers of its third and fourth strips (x = 145 to 276 um)
+were run the same way as in step 2, now from the check's own ``nets.def`` and under the check's
+own grid (2,428 nm from origin 0), with the top's M1 to M3 tracks, and again with that grid moved
+by half a gcell (1,214 nm). All 15 reproduce on their own nets, and none of them is reported with
+the grid moved. Fourteen lie within one net (LEF58 end-of-line keep-out and spacing, metal
+spacing, minimum width) and one between two nets (corner spacing).
+
 Finding and what stands in
 --------------------------
 
@@ -80,8 +91,8 @@ gcell grid falls, and it reports a spacing fault inside one solid wire. Its mark
 therefore cannot be taken as a reading of the layout, and the miss is listed as a tool fault in
 ``signoff/pending`` (row ``zdec_top:routing:rules``, reason beginning ``tool:``). Not shown: that
 every one of the 257 markers of signoff-9 is of this kind. Only 40 markers of another run under
-another grid were sampled, and two of those did not reproduce on their own nets, so a true fault
-could hide among the rest. The cause inside the checker was not
+another grid and the 15 of two strips under the check's own grid were tested, and two of the 40
+did not reproduce on their own nets, so a true fault could hide among the rest. The cause inside the checker was not
 looked for.
 
 The check that stands in is the router's own rule check on the final, filled database over the

@@ -264,6 +264,17 @@ are estimates unless marked extracted.
      - 777 (OpenROAD, x 300-380 um); 0 (router, whole die)
      - -
      - -
+   * - signoff-11
+     - zdec_top
+     - 06ace08 (route-5's layout, GDS of 29c6436)
+     - whole sign-off run, running at this record
+     - see ``signoff-11.rst``
+     - -
+     - -
+     - -
+     - 0 (1,012 of 5,056 windows)
+     - 82,035
+     - -
    * - signoff-10
      - both
      - 06ace08 (bench of 798fa4c)
@@ -279,4 +290,4 @@ are estimates unless marked extracted.
 The records are in this folder: ``place-2.rst``, ``place-3.rst``, ``route-1.rst``, ``signoff-1.rst``,
 ``equiv-1.rst``, ``route-2.rst``, ``route-3.rst``, ``signoff-2.rst``, ``route-4.rst``, ``signoff-3.rst``, ``signoff-4.rst``, ``route-5.rst``, ``signoff-5.rst``,
 ``signoff-6.rst``, ``signoff-7.rst``, ``signoff-8.rst``, ``signoff-9.rst``, ``signoff-10.rst``,
-``routing-rules-1.rst``.
+``routing-rules-1.rst``, ``signoff-11.rst``.

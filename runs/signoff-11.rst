@@ -1,0 +1,66 @@
+signoff-11: the top's third whole sign-off run on route-5
+=========================================================
+
+``signoff run signoff/zdec_top.toml -j 12 --record`` on route-5's top (RTL 06ace08, flow of
+c6c169e, GDS of 29c6436 with the memories as black boxes) and the engine's views of the same
+layout, in the clone that built route-5, with the configuration, bench and pending rows of
+c7a3790. It started at 13:15 on 2026-12-25 with 48 GB of swap, first thing in the working session,
+and ran beside short simulations and the small checker probes of ``routing-rules-1.rst``.
+
+Lines so far (the mutant survivors' notes left out)::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  size         2 of 2 items passed, 378 s
+    PASS  structure    7 of 7 items passed, 398 s
+    PASS  design       14 of 14 items passed, 411 s
+    PASS  bench        16 of 16 items passed, 496 s
+    PASS  equiv        6 of 6 items passed, 636 s
+    PASS  coverage     3 of 3 items passed, 694 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  gatesim      24 of 24 items passed, 1512 s
+    PASS  mutants      2 of 2 items passed, 1642 s
+    PASS  rtl          6 of 6 items passed, 1985 s
+    PASS  lvs          7 of 7 items passed, 4404 s
+    PASS  crossings    7 of 7 items passed, 4610 s
+    PASS  grid         7 of 7 items passed, 5832 s
+    PASS  drc          3 of 3 items passed, 8966 s
+            note: the deck ran on 1012 of the die's 5056 windows; --seed draws others
+            note: 929126 markers lie in 16 rules that stock blocks break too, and are not judged
+    PASS  placement    4 of 4 items passed, 11525 s
+    PASS  power        4 of 4 items passed, 12611 s
+    PASS  ir           2 of 2 items passed, 17327 s
+
+The bench ran the directed set of 798fa4c (four decided records ahead of 8 KB RLE blocks), and
+the mutant check drew the same survivors as signoff-10 (engine-level survivors are not drawn at
+the top).
+
+Timing
+------
+
+All six sessions had ended when this record was written, with the same figures as in signoff-9
+(same layout, same thread count). From their reports, in ns::
+
+    session     setup     hold
+    func/SS     0.0429    0.0258
+    func/TT     0.2538    0.0129
+    func/FF     0.3771    0.0042
+    shift/SS    4.6414    0.0258
+    shift/TT    4.7631    0.0129
+    shift/FF    4.8288    0.0042
+
+The paths that touch the memories are estimates, since their timing views are typical only.
+
+State at the landing
+--------------------
+
+The drop check passed on both rails: 0.85% on VDD and 1.07% on VSS at the top, an estimate, since
+the memories' and engines' power is only what their views state. The routing check runs one
+vertical strip at a time, about ten minutes each while the drop check ran beside it. At 18:21 its
+first four strips (x = 0 to 276 um) had ended with 0, 0, 4 and 11 markers, as in signoff-9, and
+all 15 markers of the last two vanish when the check's gcell grid is moved by half a gcell
+(``routing-rules-1.rst``). Still running or not started when this record was written: electrical,
+parasitics, slack, corners, macros, routing, clocks, sdc, constrained, exceptions, levels, goals
+and record. The routing check will fail on its markers, which ``signoff/pending`` lists as a tool
+fault, and levels will fail on the engine's last whole run, which was made on the older GDS.
