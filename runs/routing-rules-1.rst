@@ -76,12 +76,21 @@ Step 4: signoff-11's own markers under the check's own grid
 -----------------------------------------------------------
 
 The top's next whole run (``signoff-11.rst``) wrote its routing check's read-back (``nets.def``)
-and its strip reports again. All 15 markers of its third and fourth strips (x = 145 to 276 um)
-were run the same way as in step 2, now from the check's own ``nets.def`` and under the check's
-own grid (2,428 nm from origin 0), with the top's M1 to M3 tracks, and again with that grid moved
-by half a gcell (1,214 nm). All 15 reproduce on their own nets, and none of them is reported with
-the grid moved. Fourteen lie within one net (LEF58 end-of-line keep-out and spacing, metal
-spacing, minimum width) and one between two nets (corner spacing).
+and its strip reports again. Its first six strips (x = 0 to 331 um, the last of them the densest
+part of the western crossbar channel) held 0, 0, 4, 11, 15 and 90 markers, as in signoff-9. Every
+one of these 120 markers was run the same way as in step 2, now from the check's own ``nets.def``
+and under the check's own grid (2,428 nm from origin 0), with the top's M1 to M3 tracks, and again
+with that grid moved by half a gcell (1,214 nm)::
+
+    strip (um)   markers   reproduce on their own nets   reported with the grid moved
+    145 - 217        4               4                              0
+    217 - 276       11              11                              0
+    276 - 309       15              15                              0
+    309 - 331       90              90                              0
+
+Of the 120, 97 lie within one net and 23 between two. The 90 of the densest strip are 59 LEF58
+end-of-line keep-out, 12 metal spacing, 9 corner spacing, 9 LEF58 spacing end-of-line and one
+minimum width.
 
 Finding and what stands in
 --------------------------
@@ -90,9 +99,9 @@ The sign-off routing check's rule engine gives verdicts on fixed metal that depe
 gcell grid falls, and it reports a spacing fault inside one solid wire. Its markers on the top
 therefore cannot be taken as a reading of the layout, and the miss is listed as a tool fault in
 ``signoff/pending`` (row ``zdec_top:routing:rules``, reason beginning ``tool:``). Not shown: that
-every one of the 257 markers of signoff-9 is of this kind. Only 40 markers of another run under
-another grid and the 15 of two strips under the check's own grid were tested, and two of the 40
-did not reproduce on their own nets, so a true fault could hide among the rest. The cause inside the checker was not
+every marker is of this kind. All 120 markers of the first six strips were tested, but the strips
+east of x = 331 um had not ended when this was written (signoff-9 found 137 more between 331 and
+406 um), so a true fault could hide among those. The cause inside the checker was not
 looked for.
 
 The check that stands in is the router's own rule check on the final, filled database over the

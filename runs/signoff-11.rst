@@ -35,6 +35,7 @@ Lines so far (the mutant survivors' notes left out)::
     PASS  parasitics   3 of 3 items passed, 18374 s
     PASS  slack        36 of 36 items passed, 18382 s
     PASS  corners      11 of 11 items passed, 18385 s
+    PASS  macros       11 of 11 items passed, 20712 s
 
 The bench ran the directed set of 798fa4c (four decided records ahead of 8 KB RLE blocks), and
 the mutant check drew the same survivors as signoff-10 (engine-level survivors are not drawn at
@@ -61,9 +62,9 @@ State at the landing
 
 The drop check passed on both rails: 0.85% on VDD and 1.07% on VSS at the top, an estimate, since
 the memories' and engines' power is only what their views state. The routing check runs one
-vertical strip at a time, and waits while the run's other checks hold the memory. By 18:55 its
-first five strips (x = 0 to 309 um) had ended with 0, 0, 4, 11 and 15 markers, as in signoff-9,
-and all 15 markers of the third and fourth vanish when the check's gcell grid is moved by half a gcell
-(``routing-rules-1.rst``). Still running or not started when this record was written: macros, routing, clocks, sdc, constrained, exceptions, levels, goals
+vertical strip at a time, and waits while the run's other checks hold the memory. By 19:30 its
+first six strips (x = 0 to 331 um) had ended with 0, 0, 4, 11, 15 and 90 markers, as in
+signoff-9, and all 120 vanish when the check's gcell grid is moved by half a gcell
+(``routing-rules-1.rst``). Still running or not started when this record was written: routing, clocks, sdc, constrained, exceptions, levels, goals
 and record. The routing check will fail on its markers, which ``signoff/pending`` lists as a tool
 fault, and levels will fail on the engine's last whole run, which was made on the older GDS.
