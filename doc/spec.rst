@@ -1306,11 +1306,13 @@ not yet fixed. Each stays listed until a run shows it closed.
   keep-out and spacing on M2 and M3, in the western crossbar channel of the spine. Its rule
   engine, OpenROAD's ``drt::check_drc``, was seen to report a spacing fault inside one solid
   wire and to move its verdicts with the gcell grid. Of 40 sampled markers, the 38 that
-  reproduce on their own nets all vanish when only the grid moves, and so do all 120 markers of
-  signoff-11's first six strips (x up to 331 um) under the check's own grid (routing-rules-1).
+  reproduce on their own nets all vanish when only the grid moves, and so do 464 of the 467
+  markers of signoff-11's routing check under its own grid. That check's own second pass, at a
+  larger tile, reports markers at none of the first pass's locations on six strips compared
+  (routing-rules-1).
   The miss is
-  listed as a tool fault, and the router's own rule check (0 on the whole die) stands in. The strips east of
-  331 um were not tested, so a true fault among their markers is not ruled out. The engine's routing check passed on the same flow (signoff-6).
+  listed as a tool fault, and the router's own rule check (0 on the whole die) stands in. Three markers need other
+  nets' shapes and were not settled, so a true fault is not ruled out. The engine's routing check passed on the same flow (signoff-6).
 - The top's clock tree reaches its registers 650 to 780 ps after the clock port at SS, because the
   registers are balanced against the engines' internal insertion. With 5% derating, launch and
   capture differ by about 100 ps on every port path, so a port register clocked at the tree's

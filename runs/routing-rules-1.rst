@@ -92,6 +92,26 @@ Of the 120, 97 lie within one net and 23 between two. The 90 of the densest stri
 end-of-line keep-out, 12 metal spacing, 9 corner spacing, 9 LEF58 spacing end-of-line and one
 minimum width.
 
+Step 5: the routing check's own second pass
+-------------------------------------------
+
+After its strips at a 17 um tile (gcell 2,428 nm), signoff-11's routing check went over the same
+strips again at a 21.3 um tile (gcell 3,042 nm). Its own reports of the two passes share no marker
+location on any strip compared, while the counts change in both directions::
+
+    strip (um)   17 um tile   21.3 um tile   locations in both
+    145 - 217         4             0                0
+    217 - 276        11            20                0
+    276 - 309        15            32                0
+    309 - 331        90           170                0
+    331 - 347        43            18                0
+    347 - 372        81            22                0
+
+(Locations are the markers' distinct bounding boxes.) On the later strips of the first pass,
+x = 331 to 571 um, 344 of the 347 markers reproduce on their own nets under the 2,428 nm grid and
+none is reported with that grid moved by half a gcell; the other three need other nets' shapes.
+The strips east of 571 um held none.
+
 Finding and what stands in
 --------------------------
 
@@ -99,9 +119,10 @@ The sign-off routing check's rule engine gives verdicts on fixed metal that depe
 gcell grid falls, and it reports a spacing fault inside one solid wire. Its markers on the top
 therefore cannot be taken as a reading of the layout, and the miss is listed as a tool fault in
 ``signoff/pending`` (row ``zdec_top:routing:rules``, reason beginning ``tool:``). Not shown: that
-every marker is of this kind. All 120 markers of the first six strips were tested, but the strips
-east of x = 331 um had not ended when this was written (signoff-9 found 137 more between 331 and
-406 um), so a true fault could hide among those. The cause inside the checker was not
+every marker is of this kind. Of the first pass's 467 markers, 464 reproduce on their own nets and
+vanish with the grid moved, and three need other nets' shapes and were not settled. The second
+pass's markers were only compared by location, and its strips east of x = 372 um had not ended
+when this was written. The cause inside the checker was not
 looked for.
 
 The check that stands in is the router's own rule check on the final, filled database over the

@@ -36,6 +36,10 @@ Lines so far (the mutant survivors' notes left out)::
     PASS  slack        36 of 36 items passed, 18382 s
     PASS  corners      11 of 11 items passed, 18385 s
     PASS  macros       11 of 11 items passed, 20712 s
+    PASS  exceptions   3 of 3 items passed, 22560 s
+    PASS  constrained  19 of 19 items passed, 22560 s
+    PASS  clocks       16 of 16 items passed, 22560 s
+    PASS  sdc          21 of 21 items passed, 22562 s
 
 The bench ran the directed set of 798fa4c (four decided records ahead of 8 KB RLE blocks), and
 the mutant check drew the same survivors as signoff-10 (engine-level survivors are not drawn at
@@ -62,9 +66,9 @@ State at the landing
 
 The drop check passed on both rails: 0.85% on VDD and 1.07% on VSS at the top, an estimate, since
 the memories' and engines' power is only what their views state. The routing check runs one
-vertical strip at a time, and waits while the run's other checks hold the memory. By 19:30 its
-first six strips (x = 0 to 331 um) had ended with 0, 0, 4, 11, 15 and 90 markers, as in
-signoff-9, and all 120 vanish when the check's gcell grid is moved by half a gcell
-(``routing-rules-1.rst``). Still running or not started when this record was written: routing, clocks, sdc, constrained, exceptions, levels, goals
-and record. The routing check will fail on its markers, which ``signoff/pending`` lists as a tool
+vertical strip at a time. Its first pass, at a 17 um tile, ended at 20:30 with 467 markers, all
+between x = 145 and 571 um (4, 11, 15, 90, 43, 81, 13, 23, 126, 39, 20 and 2 by strip), as in
+signoff-9 where the strips overlap. It then began a second pass at a 21.3 um tile, which on the six strips compared marks
+none of the first pass's places (``routing-rules-1.rst``). Still running or not started when this
+record was written: routing (second pass, seventh strip), levels, goals and record. The routing check will fail on its markers, which ``signoff/pending`` lists as a tool
 fault, and levels will fail on the engine's last whole run, which was made on the older GDS.
