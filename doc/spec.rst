@@ -1299,20 +1299,18 @@ not yet fixed. Each stays listed until a run shows it closed.
   own extraction route-4's engine met the clock by 10.4 ps and its top missed it by 14.0 ps. Since
   route-5 an ECO stage repairs the routed database, and both levels meet the clock on their own
   extraction (engine +12.4 ps, top +6.0 ps), as does flat timing (+6.0 ps setup at SS, +3.7 ps
-  hold at FF). Sign-off timed route-5's top in all six of its sessions (signoff-9), all met,
-  with hold +4.2 ps at FF the smallest margin.
-- Sign-off's routing check finds rule markers in route-5's top that the router and its own
-  checker do not: 257 on the first nine of its strips (signoff-9), mostly LEF58 end-of-line
-  keep-out and spacing on M2 and M3, in the western crossbar channel of the spine. Its rule
-  engine, OpenROAD's ``drt::check_drc``, was seen to report a spacing fault inside one solid
-  wire and to move its verdicts with the gcell grid. Of 40 sampled markers, the 38 that
-  reproduce on their own nets all vanish when only the grid moves, and so do 464 of the 467
-  markers of signoff-11's routing check under its own grid. That check's own second pass, at a
-  larger tile, reports markers at none of the first pass's locations on six strips compared
-  (routing-rules-1).
-  The miss is
-  listed as a tool fault, and the router's own rule check (0 on the whole die) stands in. Three markers need other
-  nets' shapes and were not settled, so a true fault is not ruled out. The engine's routing check passed on the same flow (signoff-6).
+  hold at FF). Sign-off timed route-5's top in all six of its sessions (signoff-12), all met:
+  setup +3.0 ps at SS and hold +4.2 ps at FF are the smallest margins. The setup path is a
+  dictionary bank's memory read data (``rd_out[241]``) into the top's return register, timed by
+  the memory's typical-only view with the slow corner's cells around it, so its margin is an
+  estimate that a real memory's slow view may not leave.
+- Sign-off's routing check before version 1.6d found rule markers in route-5's top that the
+  router and its own checker do not (257 on the first nine strips in signoff-9), and its rule
+  engine, OpenROAD's ``drt::check_drc``, was seen to move its verdicts with the gcell grid
+  (routing-rules-1). Version 1.6d keeps a marker only where every tile size shows it; its run on
+  the same layout (signoff-12) found 467 markers at 17 um tiles and 349 at 21.3 um, none at the
+  same place, and passed. Three of the markers studied by hand needed other nets' shapes and were
+  not settled; the check's verdict is what stands.
 - The top's clock tree reaches its registers 650 to 780 ps after the clock port at SS, because the
   registers are balanced against the engines' internal insertion. With 5% derating, launch and
   capture differ by about 100 ps on every port path, so a port register clocked at the tree's

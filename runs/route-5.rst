@@ -117,3 +117,8 @@ Its reports for those two read, with no verdict from the check itself:
 
 At SS the engines' clock pins meet the engine view's minimum period with 12.4 ps to spare (route-2
 missed it by 44 ps). Shift mode and the typical corner were not reached.
+
+Correction: the setup figures in that table are the first path of each report, not the worst over
+all path groups. Sign-off's own items on this layout (``signoff-12.rst``) give func/SS setup
++3.0 ps (a bank memory's read data into the top's return register, an estimate) and func/FF
++187.4 ps.

@@ -131,3 +131,11 @@ unless it is listed: route-5's top gives 0. The gate was seen to fail on a bad i
 route-5's top reports copied and ``router_violations`` set to 3, ``flow/check_flow.py`` printed
 ``FAIL flow.zdec_top.router_violations 3`` and ``flow gate: 1 failed`` and exited 1. The router's
 checker itself finds the control's true spacing fault (above).
+
+Outcome with sign-off 1.6d
+--------------------------
+
+Sign-off version 1.6d keeps a routing-rule marker only where the checker reports it at every tile
+size. On the same layout rebuilt (``signoff-12.rst``) its first pass again found 467 markers at
+17 um tiles and its second 349 at 21.3 um, with no place in common, and the routing check passed.
+The tool-fault row was removed from ``signoff/pending``.

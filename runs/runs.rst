@@ -264,10 +264,32 @@ are estimates unless marked extracted.
      - 777 (OpenROAD, x 300-380 um); 0 (router, whole die)
      - -
      - -
+   * - signoff-12
+     - zdec_top
+     - 06ace08 (route-5 rebuilt at a673a73)
+     - whole sign-off run, 4 h 45 min: SIGNOFF OPEN (levels, goals)
+     - +3.0 (sign-off, func SS)
+     - 0.00
+     - +4.2 (FF)
+     - -
+     - 0 (1,012 of 5,056 windows); routing rules 0
+     - 82,030
+     - 22,970
+   * - drc-review-1
+     - zdec_engine
+     - 06ace08 (route-5 rebuilt)
+     - sign-off DRC alone, seeds 1 to 6
+     - -
+     - -
+     - -
+     - -
+     - 0 beyond the stock rules on 360 distinct windows of 621
+     - -
+     - -
    * - signoff-11
      - zdec_top
      - 06ace08 (route-5's layout, GDS of 29c6436)
-     - whole sign-off run, running at this record
+     - whole sign-off run, stopped with the session, no verdict
      - see ``signoff-11.rst``
      - -
      - -
@@ -290,4 +312,4 @@ are estimates unless marked extracted.
 The records are in this folder: ``place-2.rst``, ``place-3.rst``, ``route-1.rst``, ``signoff-1.rst``,
 ``equiv-1.rst``, ``route-2.rst``, ``route-3.rst``, ``signoff-2.rst``, ``route-4.rst``, ``signoff-3.rst``, ``signoff-4.rst``, ``route-5.rst``, ``signoff-5.rst``,
 ``signoff-6.rst``, ``signoff-7.rst``, ``signoff-8.rst``, ``signoff-9.rst``, ``signoff-10.rst``,
-``routing-rules-1.rst``, ``signoff-11.rst``.
+``routing-rules-1.rst``, ``signoff-11.rst``, ``signoff-12.rst``, ``drc-review-1.rst``.

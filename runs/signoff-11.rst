@@ -72,3 +72,20 @@ signoff-9 where the strips overlap. It then began a second pass at a 21.3 um til
 none of the first pass's places (``routing-rules-1.rst``). Still running or not started when this
 record was written: routing (second pass, seventh strip), levels, goals and record. The routing check will fail on its markers, which ``signoff/pending`` lists as a tool
 fault, and levels will fail on the engine's last whole run, which was made on the older GDS.
+
+End of the run
+--------------
+
+The run was stopped with the working session, its routing check still in the second pass, so it
+reached no verdict and wrote nothing to ``signoff.csv``. The machine was replaced before the next
+session and its reports went with it; what is above is all that is kept. ``signoff-12.rst`` is the
+next whole run of the top, on the same layout rebuilt from the committed files.
+
+Correction
+----------
+
+The setup column above is the first path of each session's ``setup.rpt``, not the worst path over
+all path groups. On the same layout sign-off's own items (``signoff-12.rst``) give func/SS setup
++3.0 ps (a dictionary bank's memory read data into the top's return register, an estimate since
+the memory's timing view is typical only), func/TT +126.4 ps, func/FF +187.4 ps and shift setup
+1.73 to 2.92 ns. The hold figures above are right.

@@ -66,3 +66,12 @@ content bank's clock pin). The hold figure at FF, +4.2 ps on ``axi_rd_rdata[59]`
 smallest margin. Not run: func/TT and shift/SS, and the checks after them (drop, electrical,
 clocks, sdc, constrained, exceptions, levels, goals, record). The run needs about five
 hours on this machine and must start at the beginning of a working session.
+
+Correction
+----------
+
+The setup column above is the first path of each session's ``setup.rpt``, not the worst path over
+all path groups. On the same layout sign-off's own items (``signoff-12.rst``) give func/SS setup
++3.0 ps (a dictionary bank's memory read data into the top's return register, an estimate since
+the memory's timing view is typical only), func/TT +126.4 ps, func/FF +187.4 ps and shift setup
+1.73 to 2.92 ns. The hold figures above are right.

@@ -124,3 +124,12 @@ was on its tenth strip. Not run to their end: ir, routing, clocks, sdc, constrai
 levels, goals and record, so the run has no verdict and ``runs/signoff.csv`` is not updated. The
 drop check alone takes over 45 minutes a rail here, and the whole run needs about seven hours on
 this machine.
+
+Correction
+----------
+
+The setup column above is the first path of each session's ``setup.rpt``, not the worst path over
+all path groups. On the same layout sign-off's own items (``signoff-12.rst``) give func/SS setup
++3.0 ps (a dictionary bank's memory read data into the top's return register, an estimate since
+the memory's timing view is typical only), func/TT +126.4 ps, func/FF +187.4 ps and shift setup
+1.73 to 2.92 ns. The hold figures above are right.
