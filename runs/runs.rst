@@ -264,6 +264,17 @@ are estimates unless marked extracted.
      - 777 (OpenROAD, x 300-380 um); 0 (router, whole die)
      - -
      - -
+   * - signoff-13
+     - zdec_engine
+     - 06ace08 (route-5 rebuilt at a673a73)
+     - whole sign-off run, 47 min: SIGNOFF PASS
+     - +17.7 (sign-off)
+     - 0.00
+     - +7.3
+     - -
+     - 0 (125 of 621 windows)
+     - 97,615
+     - 16,843
    * - signoff-12
      - zdec_top
      - 06ace08 (route-5 rebuilt at a673a73)
@@ -312,4 +323,4 @@ are estimates unless marked extracted.
 The records are in this folder: ``place-2.rst``, ``place-3.rst``, ``route-1.rst``, ``signoff-1.rst``,
 ``equiv-1.rst``, ``route-2.rst``, ``route-3.rst``, ``signoff-2.rst``, ``route-4.rst``, ``signoff-3.rst``, ``signoff-4.rst``, ``route-5.rst``, ``signoff-5.rst``,
 ``signoff-6.rst``, ``signoff-7.rst``, ``signoff-8.rst``, ``signoff-9.rst``, ``signoff-10.rst``,
-``routing-rules-1.rst``, ``signoff-11.rst``, ``signoff-12.rst``, ``drc-review-1.rst``.
+``routing-rules-1.rst``, ``signoff-11.rst``, ``signoff-12.rst``, ``drc-review-1.rst``, ``signoff-13.rst``.
