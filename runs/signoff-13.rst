@@ -66,3 +66,8 @@ Lines (the mutant survivors' notes left out)::
     N/A   record       17 figures were written to runs/signoff.csv, not compared
     figures: bench_decoded_bytes_per_cycle=19.807 bench_engine_width_bytes=8 bench_match_read_cycles=7 bench_table_fill_cycles=262 bench_cycles=16819 synth_cells=97615 die_area_um2=60750 core_area_um2=59686 cell_area_um2=16843 wire_length_um=1.0428e+06 power_mw=145.61 period_ns=0.833 setup_slack_ns=0.017684 hold_slack_ns=0.007254 timed_endpoints=81176 exceptions=2 excepted_endpoints=0
     SIGNOFF PASS zdec_engine: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+After it, ``signoff run signoff/zdec_top.toml --only levels`` (190 s, ``--out build/signoff/top-levels``)
+passed the engine's item and failed only on the pending row ``zdec_top:levels``, under which
+nothing failed any more; the row was removed. The top's whole run signoff-12, made before this
+engine run, is OPEN on levels; no whole top run has been made since.
