@@ -132,9 +132,10 @@ Descriptors
 -----------
 
 A descriptor is taken when ``desc_valid`` and ``desc_ready`` are both high. The DMA must hold
-``desc_valid`` and ``desc_data`` stable until then. ``desc_ready`` is low while the descriptor queue
-is full, which is also the result when no completion entry is free, and while the queue is in
-reset.
+``desc_valid`` and ``desc_data`` stable until then. The descriptor queue holds five descriptors or
+load commands, counting the one at its head. ``desc_ready`` is low while the queue is full, which is
+also the result when no completion entry is free, while a load command waits to enter the queue,
+and while the queue is in reset.
 
 .. list-table::
    :header-rows: 1
@@ -291,7 +292,8 @@ registers are ignored. The registers below are reset by ``rst_n`` and kept throu
      - RO
      - 0
      - [7:0] dictionary valid, [15:8] load of the dictionary queued or running, [19:16] engine holds
-       a record, [20] the head of the descriptor queue is a load command
+       a record, [20] dispatch is stopped by a load command, from the command reaching the head of
+       the descriptor queue until its load ends
    * - 0x010
      - LOAD_ADDR_LO
      - RW
@@ -562,11 +564,12 @@ running.
      - ``desc_ready``, ``cpl_valid`` and all AXI valid and ready outputs are low within eight
        ``clk`` cycles after the pin falls. Queued descriptors, records in flight and queued
        completions are dropped. The fabric drops all outstanding AXI transactions. A register
-       request waits without ``reg_ack``.
+       request that the ``clk`` side has not performed waits without ``reg_ack``.
    * - ``rst_n`` released
      - The registers hold their reset values and all dictionaries are invalid. ``desc_ready`` rises
-       once the descriptor queue and the engines have left reset, within eight ``clk`` cycles after
-       the pin rises. A waiting register request is performed and acknowledged.
+       once the descriptor queue has left reset, one cycle before the engines and within eight
+       ``clk`` cycles after the pin rises. A waiting register request is performed and
+       acknowledged.
    * - ``reg_rst_n`` asserted
      - ``reg_ack`` falls and requests are not taken. Decoding, the AXI ports, the descriptor and
        completion ports and all registers carry on.
@@ -574,11 +577,12 @@ running.
      - A request, including one raised in the first ``reg_clk`` cycle after the pin rises, is taken
        when the port leaves reset, within five ``reg_clk`` cycles after the pin rises.
 
-A register request that ``rst_n`` meets before it is acknowledged is performed after ``rst_n`` ends.
-A request that the ``clk`` side performed in the last cycles before the reset may still be
-acknowledged, and its effect is then cleared by the reset. A request that ``reg_rst_n`` meets is
-never acknowledged, and has been performed once or not at all. The host must issue it again if it
-needs it.
+A register request that ``rst_n`` meets before the ``clk`` side has performed it is performed after
+``rst_n`` ends. A request that the ``clk`` side performed in the last cycles before the reset may
+still be acknowledged, also after ``rst_n`` has risen. A read then returns its data from before the
+reset, and a write's effect is cleared by the reset. A request that ``reg_rst_n`` meets is never
+acknowledged, and has been performed once or not at all. The host must issue it again if it needs
+it.
 
 The AXI fabric that shares ``rst_n`` must take it through a synchronizer of at least three ``clk``
 stages, with synchronous assertion and release. The decoder's AXI valids can stay high for up to

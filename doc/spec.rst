@@ -38,7 +38,8 @@ The engines decode:
   offsets and match lengths, where ``Repeat_Mode`` uses the dictionary's table
 
 A record that carries its own entropy tables (Compressed literals, or any ``FSE_Compressed_Mode``)
-goes to software. It completes with the status SOFTWARE and writes nothing.
+goes to software. It completes with the status SOFTWARE and writes nothing, unless a check that
+comes earlier under Precedence finds a fault first.
 
 Bounds
 ~~~~~~
@@ -117,15 +118,17 @@ The checks below are made in this order, and the first that applies sets the sta
 2. Any beat of the record fetch with an error response gives READ_ERROR.
 3. Block header. A reserved block type, a length that does not match ``Block_Size`` as stated in
    Bounds, or a ``Block_Size`` above 8,192 gives CORRUPT.
-4. Literals section. Compressed literals give SOFTWARE. A ``Regenerated_Size`` above 8,192, a
-   section that runs past the block, a four-stream section shorter than 6 bytes or with fewer
-   than 6 literals, or a jump table that leaves the fourth stream no byte gives CORRUPT. Streams
-   1 to 3 of a four-stream section each decode ``ceil(n / 4)`` of its ``n`` literals and stream 4
-   the rest, which is 0 for 6 and 9 literals.
-5. Sequences section header. Any ``FSE_Compressed_Mode`` gives SOFTWARE. Nonzero reserved bits, a
-   header or RLE symbol past the block's end, an RLE symbol above the largest code, bytes left over
-   after a section of zero sequences, or a sequence bitstream that is empty or has no end mark in
-   its last byte give CORRUPT.
+4. Literals section. Compressed literals give SOFTWARE ahead of this item's CORRUPT checks once
+   the section's first byte lies in the block. A ``Regenerated_Size`` above 8,192, a section that
+   runs past the block, a one-stream section with ``Compressed_Size`` 0, a four-stream section
+   shorter than 6 bytes or with fewer than 6 literals, or a jump table that leaves the fourth
+   stream no byte gives CORRUPT. Streams 1 to 3 of a four-stream section each decode
+   ``ceil(n / 4)`` of its ``n`` literals and stream 4 the rest, which is 0 for 6 and 9 literals.
+5. Sequences section header. Any ``FSE_Compressed_Mode`` in a modes byte that lies in the block
+   gives SOFTWARE ahead of this item's CORRUPT checks. Nonzero reserved bits, a header or RLE
+   symbol past the block's end, an RLE symbol above the largest code, bytes left over after a
+   section of zero sequences, or a sequence bitstream that is empty or has no end mark in its last
+   byte give CORRUPT.
 6. Decoding faults give CORRUPT. A Huffman stream with no end mark, a table entry of length 0, above
    11 or longer than the bits left, or a stream that does not end exactly on its first bit after its
    literal count is found in stage L, before any output, so the record writes nothing. The
@@ -146,7 +149,7 @@ The checks below are made in this order, and the first that applies sets the sta
 
 7. OVERFLOW ends the record at the first byte that would pass its output limit. The bytes up to the
    limit are written. Items 6 and 7 are taken in output order, so whichever is reached first ends
-   the record.
+   the record. A flagged sequence that starts exactly at the limit gives CORRUPT.
 8. An offset beyond the window is not checked in the frozen design.
 9. An error response to any write burst of the record gives WRITE_ERROR, which replaces the status
    from items 2 to 8. The rest of the record is still written.
@@ -281,6 +284,9 @@ three table logs and the three most frequent Huffman code lengths (A, B, C, weig
 frequency, 0 where unused). They are staged in registers and copied into the command when it is
 written, so a later write to the staging registers does not change a queued command. The dispatcher
 passes the dictionary's parameters to the engine with each record.
+
+A, B and C only set how often one-stream decode takes two symbols in a cycle. Any values, 0
+included, give the same output.
 
 Registers
 ---------
@@ -735,12 +741,14 @@ asserted.
 
 Each engine takes its reset from a registered copy in the top's edge strip, and registers it again
 at its input, so the engines enter and leave reset two cycles after the rest of the top. The
-descriptor queue and dispatcher take the same delayed copy, so no job is sent to an engine that is
-still in reset.
+descriptor queue and dispatcher take the top's own synchronized reset, two cycles ahead of the
+engines. A job still reaches an engine only after the engine has left reset, because a descriptor
+takes more than two cycles from the port to the engine's job inputs.
 
 No port accepts a transfer while the logic behind it is in reset. In a ``clk`` reset ``desc_ready``,
-``cpl_valid`` and all AXI valid and ready outputs are low, and a register request waits without
-``reg_ack``. In a ``reg_clk`` reset ``reg_ack`` is low and no request is taken.
+``cpl_valid`` and all AXI valid and ready outputs are low, and a register request that the ``clk``
+side has not performed waits without ``reg_ack``. In a ``reg_clk`` reset ``reg_ack`` is low and no
+request is taken.
 
 ``rst_n`` alone
 ~~~~~~~~~~~~~~~
@@ -761,16 +769,16 @@ No port accepts a transfer while the logic behind it is in reset. In a ``clk`` r
   valid is still high. The valids are not gated with the raw pin, because the raw reset must reach
   only synchronizer chains. After power-on these cycles show the start state of the port registers
   and of the queues behind them, so a valid and its data there are not a transfer.
-- The ``reg_clk`` side keeps working. A register request that has not been acknowledged waits and is
-  performed after the reset ends. A request that the ``clk`` side performed just before the reset
-  can still be acknowledged to the host, and its effect is cleared by the reset like any other
-  register. A load command performed after the reset uses the cleared staging values, so software
-  stages and commands each load again after a ``clk`` reset.
+- The ``reg_clk`` side keeps working. A register request that the ``clk`` side has not performed
+  waits and is performed after the reset ends. A request that it performed just before the reset
+  is acknowledged as the interface specification states under Resets at the ports. A load command
+  performed after the reset uses the cleared staging values, so software stages and commands each
+  load again after a ``clk`` reset.
 
 ``reg_rst_n`` alone
 ~~~~~~~~~~~~~~~~~~~
 
-- The register port clears its request, its holding registers and ``reg_ack``.
+- The register port clears its request and ``reg_ack``. Its holding registers have no reset.
 - The ``clk`` domain keeps decoding and keeps all registers.
 - A request in flight is never acknowledged. It has been performed once if the ``clk`` side had
   performed it before it saw the request fall, and not at all otherwise. A load command that is
@@ -786,9 +794,13 @@ crossing in a state that both sides agree on. A pulse of ``L`` cycles at a pin g
 reset of at least ``L - 1`` cycles, because the first sampling edge can be lost to metastability.
 Below, ``T`` is the ``clk`` period (0.833 ns) and ``P`` the ``reg_clk`` period (3.333 ns, or 4 ``T``).
 
-For ``rst_n``, the ``clk`` side must stay in reset until the register port has reacted to an
-acknowledge raised just before the reset. Otherwise the ``clk`` side would see the request still
-high after the reset and perform it a second time.
+For ``rst_n``, the top must stay in reset until the engines, which take the reset two cycles later,
+have entered it and their outputs are clear at the top's input registers, which takes 3 cycles. The
+register crossing needs no time of its own in operation, since its acknowledge outlasts the reset
+(see Crossings). At power-on, however, both resets start together, and the port's request and
+holding registers are unknown. The ``clk`` side must then stay in reset until ``reg_rst_n`` has
+cleared the request and the ``clk`` synchronizer shows it low. Otherwise it would perform a request
+with unknown address and data when ``rst_n`` ends. The table counts from the start of both resets.
 
 .. list-table::
    :header-rows: 1
@@ -796,21 +808,19 @@ high after the reset and perform it a second time.
 
    * - step
      - clk cycles
-   * - engines enter reset and their outputs are clear at the top's input registers
-     - 3
-   * - an acknowledge captured by the ``reg_clk`` synchronizer at the last edge before the reset
-       passes its second stage and drops the request (2 P)
-     - 8
+   * - ``reg_rst_n`` passes the port's synchronizer (2 P) and clears the request (1 P)
+     - 12
    * - the fall passes the ``clk`` synchronizer, one edge possibly lost (3 T), and is sampled (1 T)
      - 4
-   * - synchronized reset needed (the larger of 3 and 8 + 4)
-     - 12
-   * - pin, with the lost first edge
-     - 13
+   * - ``clk`` reset needed (the larger of 3 and 12 + 4)
+     - 16
+   * - pin, since the ``clk`` synchronizer holds the reset for two edges after the pin rises
+     - 14
 
-We round this up to a whole number of ``reg_clk`` periods, which leaves three cycles of margin for
-the phase between the clocks. The minimum length of ``rst_n`` is therefore 16 ``clk`` cycles
-(13.3 ns). The fabric's reset must fit in the same pulse.
+We round this up to a whole number of ``reg_clk`` periods, which leaves two cycles of margin for the
+phase between the clocks. The minimum length of ``rst_n`` is therefore 16 ``clk`` cycles (13.3 ns).
+``reg_clk`` may run slower than 300 MHz. ``rst_n`` then lasts at least four ``reg_clk`` cycles as
+well as 16 ``clk`` cycles. The fabric's reset must fit in the same pulse.
 
 For ``reg_rst_n``, the ``reg_clk`` side must stay in reset until the ``clk`` side has seen the
 request fall and the port has seen the acknowledge fall.
@@ -832,7 +842,7 @@ request fall and the port has seen the acknowledge fall.
    * - pin, with the lost first edge
      - 5
 
-With the same margin of three cycles, the minimum length of ``reg_rst_n`` is 8 ``reg_clk`` cycles
+With a margin of three cycles, the minimum length of ``reg_rst_n`` is 8 ``reg_clk`` cycles
 (26.7 ns).
 
 The testbench applies each reset at its minimum length, alone and together, from random
@@ -851,18 +861,20 @@ single bits, each through a ``zdec_sync2`` two-flop synchronizer.
    registers and performs the access. A read is performed at once. A load command waits until the
    descriptor queue has room. The read data goes into a holding register without reset, and the
    acknowledge is raised.
-3. The ``reg_clk`` side sees the acknowledge, captures the read data, drops its request and raises
-   ``reg_ack``.
+3. The ``reg_clk`` side sees the acknowledge, captures the read data and raises ``reg_ack``. It
+   holds its request until the host drops ``reg_req``, and then drops the request and ``reg_ack``
+   together.
 4. The ``clk`` side sees the request fall and drops the acknowledge. If the request falls before the
    access has been performed, which only a ``reg_rst_n`` reset can cause, the access is dropped.
 
-The held fields change no earlier than one ``reg_clk`` period after the request rises, even in a
-reset, and the ``clk`` side copies them at most three ``clk`` cycles (2.5 ns) after it rises. The
-read data is stable from before the acknowledge rises until the next access. Its holding register
-has no reset, so that a value acknowledged just before a ``clk`` reset reaches the ``reg_clk`` side
-intact. The held buses are constrained to one period of the receiving clock with
-``set_max_delay -ignore_clock_latency``, and their hold checks are removed. Synchronizer stages
-carry no logic between them.
+The ``clk`` side holds its acknowledge through ``rst_n`` until the request falls, so it never
+performs a request twice. The held fields change no earlier than one ``reg_clk`` period after the
+request rises, even in a reset, and the ``clk`` side copies them at most three ``clk`` cycles
+(2.5 ns) after it rises. The read data is stable from before the acknowledge rises until the next
+access. Its holding register has no reset, so that a value acknowledged just before a ``clk`` reset
+reaches the ``reg_clk`` side intact. The held buses are constrained to one period of the receiving
+clock with ``set_max_delay -ignore_clock_latency``, and their hold checks are removed. Synchronizer
+stages carry no logic between them.
 
 Scan
 ----
@@ -1186,9 +1198,10 @@ One budget set holds in all four placements. Each engine port is a register on b
 edge, so each path between the levels has one partition segment and one top segment.
 
 - An input may use 40% of the period (333 ps) from its pin to its first register, and an output 40%
-  from its register to its pin.
-- The top's wiring gets the remaining 60% less the setup uncertainty, 475 ps. In the partition's
-  constraints this is an input and output delay of 475 ps.
+  from its register to its pin. The setup uncertainty (25 ps) is taken from this share, which
+  leaves the partition 308 ps on each input and output path.
+- The top's wiring gets the remaining 60%, 500 ps. In the partition's constraints this is an input
+  and output delay of 500 ps.
 - Budgets at both levels count from the mean clock arrival at the port registers. The top's tree
   reaches each partition's clock pin early by that partition's insertion delay, so that the two
   means line up.

@@ -560,6 +560,8 @@ def _literals_section(block, position, end, result):
     if section_end > end:
         raise Corrupt()
     if streams == 1:
+        if compressed == 0:
+            raise Corrupt()
         return b"", [(block[position:section_end], regenerated)], section_end
     if compressed < 6 or regenerated < 6:
         raise Corrupt()
