@@ -100,7 +100,9 @@
       "+test=mixed +seed=7",
       "+test=raw",
       "+test=streams",
-      "+test=rates"
+      "+test=rates",
+      "+test=reset_load",
+      "+test=status_queue"
     ],
     "timescale": "1ns/1ps"
   },

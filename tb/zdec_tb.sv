@@ -14,6 +14,14 @@ module zdec_tb;
   localparam int      MRD_BOUND     = 8;         // clk cycles, match-read round trip
   localparam int      FILL_BOUND    = 264;       // clk cycles, one fill pass
   localparam int      FILL_ROWS     = 256;
+  localparam int      CPL_ENTRIES   = 16;
+  localparam int      QUEUE_ENTRIES = 5;         // descriptor queue, counting its head
+  localparam int      IMAGE_BYTES   = 16384;
+  localparam int      IMAGE_BEATS   = 512;
+  localparam int      LOADER_ID     = 4;
+  localparam int      QUEUE_WAIT    = 1000;      // clk cycles a descriptor waits before the queues count as full
+  localparam int      SETTLE        = 2000;      // clk cycles
+  localparam int      TAKE_LIMIT    = 5;         // reg_clk cycles from reg_rst_n high to a request taken
   localparam logic [31:0] ID_VALUE  = 32'h5A44_0100;
 
   // Register map
@@ -24,6 +32,7 @@ module zdec_tb;
   localparam logic [15:0] REG_LOAD_ADDR_HI  = 16'h014;
   localparam logic [15:0] REG_LOAD_CONTENT  = 16'h018;
   localparam logic [15:0] REG_LOAD_REP2     = 16'h020;
+  localparam logic [15:0] REG_LOAD_TABLES   = 16'h024;
   localparam logic [15:0] REG_LOAD_CMD      = 16'h028;
   localparam logic [15:0] REG_COUNT         = 16'h040;
   localparam logic [15:0] REG_COUNT_LOADERR = 16'h060;
@@ -204,6 +213,9 @@ module zdec_tb;
   logic [159:0] ops [OPS_MAX];
   logic [31:0]  cpl_expected [TAGS];     // bits above 17 set: tag not in the set
   int           ops_count = 0;
+  logic [31:0]  set_staging [8][6];      // LOAD_ADDR_LO to LOAD_TABLES of each load in the set
+  bit           set_loaded [8];
+  bit           partial_set = 0;         // only some records of the set are submitted
 
   // WORK TRACKING (since the last clk reset)
   logic [127:0] desc_queue [$];
@@ -757,6 +769,23 @@ module zdec_tb;
     $finish;
   endfunction
 
+  function automatic void compare_submitted();
+    int regions = 0;
+    int differing = 0;
+    for (int t = 0; t < TAGS; t++) begin
+      if (tag_accepted[t]) begin
+        regions++;
+        if (u_mem.compare_region(tag_desc[t][96:57], int'(tag_desc[t][110:97])) != 0) begin
+          differing++;
+        end
+      end
+    end
+    $display("INFO: compared the output regions of %0d submitted records, %0d differ", regions, differing);
+    if (differing > 0) begin
+      fail($sformatf("%0d output regions differ from the expected memory", differing));
+    end
+  endfunction
+
   // Waits out the work, then checks memory, idle ports and the status and counter registers.
   task automatic finish_work();
     logic [31:0] data;
@@ -771,7 +800,9 @@ module zdec_tb;
       fail("AXI transactions still outstanding after the last completion");
     end
     repeat (50) @(posedge clk);
-    if (u_mem.compare() != 0) begin
+    if (partial_set) begin
+      compare_submitted();
+    end else if (u_mem.compare() != 0) begin
       fail("output memory differs from the expected memory");
     end
 
@@ -1201,6 +1232,387 @@ module zdec_tb;
     finish_work();
   endtask
 
+  // LOAD COMMANDS
+  // Staging values of each load in the set, so that a test can stage the same load at another image address.
+  function automatic void note_set_loads();
+    logic [31:0] staging [6];
+    foreach (staging[k]) begin
+      staging[k] = '0;
+    end
+    foreach (set_loaded[d]) begin
+      set_loaded[d] = 0;
+    end
+    for (int i = 0; i < ops_count; i++) begin
+      automatic logic [15:0] address = ops[i][47:32];
+      if (ops[i][159:152] == 8'h02 && address >= REG_LOAD_ADDR_LO && address <= REG_LOAD_TABLES) begin
+        staging[(address - REG_LOAD_ADDR_LO) / 4] = ops[i][31:0];
+      end else if (ops[i][159:152] == 8'h02 && address == REG_LOAD_CMD) begin
+        foreach (staging[k]) begin
+          set_staging[ops[i][2:0]][k] = staging[k];
+        end
+        set_loaded[ops[i][2:0]] = 1;
+      end
+    end
+  endfunction
+
+  function automatic logic [39:0] set_image(int dict);
+    return {set_staging[dict][1][7:0], set_staging[dict][0]};
+  endfunction
+
+  task automatic stage_load(int dict, logic [39:0] image);
+    if (!set_loaded[dict]) begin
+      fail($sformatf("vector error: set %s has no load of dictionary %0d", set_name, dict));
+    end
+    for (int k = 0; k < 6; k++) begin
+      automatic logic [15:0] address = REG_LOAD_ADDR_LO + 16'(4 * k);
+      automatic logic [31:0] value = set_staging[dict][k];
+      if (address == REG_LOAD_ADDR_LO) begin
+        value = image[31:0];
+      end else if (address == REG_LOAD_ADDR_HI) begin
+        value = {24'd0, image[39:32]};
+      end
+      reg_write(address, value);
+      note_register_write(address, value);
+    end
+  endtask
+
+  task automatic command_load(int dict);
+    reg_write(REG_LOAD_CMD, 32'(dict));
+    note_register_write(REG_LOAD_CMD, 32'(dict));
+  endtask
+
+  // First descriptor of the set, not yet submitted, on one of the given dictionaries and within the tag range.
+  function automatic int next_descriptor(logic [7:0] dicts, int tag_low, int tag_high, bit engine_only);
+    for (int i = 0; i < ops_count; i++) begin
+      automatic logic [127:0] desc = ops[i][127:0];
+      automatic int           tag = int'(desc[122:111]);
+      if (ops[i][159:152] == 8'h01 && dicts[desc[56:54]] && tag >= tag_low && tag <= tag_high &&
+          !tag_submitted[tag] && !(engine_only && dispatcher_completes(desc, cpl_expected[tag][17:14]))) begin
+        return i;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic void hold_completions();
+    cpl_hold_until = 64'h7FFF_FFFF_FFFF_FFFF;
+  endfunction
+
+  function automatic void release_completions();
+    cpl_hold_until = cycle;
+  endfunction
+
+  // With completions held, sends descriptors of the given dictionaries one at a time, each taken before the
+  // next is sent. With a limit of 0 it goes on until one waits QUEUE_WAIT cycles at the port, which leaves
+  // every completion entry reserved and the descriptor queue full. No descriptor may be taken in the SETTLE
+  // cycles after that.
+  task automatic fill_queues(logic [7:0] dicts, int limit);
+    int accepted_before = accepted;
+    int completed_before = completed;
+    int held;
+    hold_completions();
+    for (int sent = 0; limit == 0 || sent < limit; sent++) begin
+      automatic int index = next_descriptor(dicts, 0, TAGS - 1, 0);
+      int waited = 0;
+      if (index < 0) begin
+        fail("vector error: too few descriptors in the set to fill the queues");
+        return;
+      end
+      submit(ops[index][127:0]);
+      while (desc_queue.size() > 0 && waited < QUEUE_WAIT) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (desc_queue.size() > 0) begin
+        if (limit != 0) begin
+          fail($sformatf("descriptor %0d of %0d not taken within %0d cycles, with %0d completion entries",
+                         sent + 1, limit, QUEUE_WAIT, CPL_ENTRIES));
+        end
+        break;
+      end
+    end
+
+    held = accepted;
+    repeat (SETTLE) @(posedge clk);
+    $display("INFO: %0d descriptors taken and %0d waiting at the port with cpl_ready held low",
+             accepted - accepted_before, desc_queue.size());
+    if (accepted != held) begin
+      fail($sformatf("desc_ready rose again with cpl_ready held low (%0d more descriptors taken)", accepted - held));
+    end
+    if (completed != completed_before) begin
+      fail("a completion was taken with cpl_ready held low");
+    end
+    if (limit == 0 && accepted - accepted_before != CPL_ENTRIES + QUEUE_ENTRIES) begin
+      fail($sformatf("desc_ready stayed low with %0d descriptors taken, expected %0d completion entries and %0d queue entries",
+                     accepted - accepted_before, CPL_ENTRIES, QUEUE_ENTRIES));
+    end
+  endtask
+
+  // reg_rst_n falls and rises a quarter period after a reg_clk edge, so that a request raised at the next
+  // falling edge is present at the first rising edge after the pin rises.
+  task automatic reg_reset_early(int cycles, output realtime rise_time);
+    @(posedge reg_clk);
+    #(reg_period_ns / 4.0);
+    reg_rst_n = 0;
+    repeat (cycles) @(posedge reg_clk);
+    #(reg_period_ns / 4.0);
+    reg_rst_n = 1;
+    rise_time = $realtime;
+  endtask
+
+  // Largest time from a request to its acknowledge over a few reads, in reg_clk cycles.
+  task automatic measure_ack_latency(output real latency);
+    logic [31:0] data;
+    bit          done;
+    latency = 0.0;
+    for (int i = 0; i < 4; i++) begin
+      u_reg.access(0, REG_ID, '0, data, done);
+      if ((u_reg.ack_seen_time - u_reg.request_time) / reg_period_ns > latency) begin
+        latency = (u_reg.ack_seen_time - u_reg.request_time) / reg_period_ns;
+      end
+    end
+    $display("INFO: a register read is acknowledged %0.1f reg_clk cycles after its request", latency);
+  endtask
+
+  // A LOAD_CMD waits for room in the full descriptor queue and is cut by reg_rst_n. The request raised in the
+  // first cycle after the reset (a LOAD_REP2 write, or an ID read) must be taken within TAKE_LIMIT cycles and
+  // answered with its own data, and the cut command must never fetch its image. Software then loads again.
+  task automatic reset_load_case(bit read_id, logic [39:0] image_cut, int tag_low, int tag_high, real latency);
+    automatic logic [39:0] image = set_image(3);
+    logic [31:0] data;
+    bit          done;
+    realtime     rise_time;
+    real         taken;
+    int          beats_before;
+    int          index;
+    string       what = read_id ? "ID read" : "LOAD_REP2 write";
+
+    fill_queues(8'h07, 0);
+
+    reg_write(REG_LOAD_REP2, 32'h111);
+    note_register_write(REG_LOAD_REP2, 32'h111);
+    reg_write(REG_LOAD_ADDR_LO, image_cut[31:0]);
+    note_register_write(REG_LOAD_ADDR_LO, image_cut[31:0]);
+    reg_write(REG_LOAD_ADDR_HI, {24'd0, image_cut[39:32]});
+    note_register_write(REG_LOAD_ADDR_HI, {24'd0, image_cut[39:32]});
+    fork
+      u_reg.access(1, REG_LOAD_CMD, 32'd3, data, done);
+      begin
+        repeat (SETTLE) @(posedge clk);
+        reg_reset_early(REG_RST_MIN, rise_time);
+      end
+    join
+    if (done) begin
+      fail("LOAD_CMD was acknowledged while the descriptor queue was full");
+    end
+
+    // first request after the reset
+    fork
+      begin
+        if (read_id) begin
+          u_reg.access(0, REG_ID, '0, data, done);
+        end else begin
+          u_reg.access(1, REG_LOAD_REP2, 32'h222, data, done);
+        end
+        taken = (u_reg.ack_seen_time - rise_time) / reg_period_ns;
+        $display("INFO: %s raised %0.2f ns after reg_rst_n rose, acknowledged after %0.1f reg_clk cycles", what,
+                 u_reg.request_time - rise_time, taken);
+        if (u_reg.request_time - rise_time > reg_period_ns) begin
+          fail($sformatf("%s was raised %0.2f ns after reg_rst_n rose, not in the first reg_clk cycle", what,
+                         u_reg.request_time - rise_time));
+        end
+        if (!done) begin
+          fail($sformatf("%s in the first cycle after reg_rst_n was not acknowledged", what));
+        end else if (taken > real'(TAKE_LIMIT) + latency + 1.0) begin
+          // one cycle of margin for the phase of the two synchronizers
+          fail($sformatf("%s in the first cycle after reg_rst_n acknowledged after %0.1f reg_clk cycles, above %0d to take it and %0.1f to answer it",
+                         what, taken, TAKE_LIMIT, latency + 1.0));
+        end
+        if (done && read_id && data !== ID_VALUE) begin
+          fail($sformatf("ID read in the first cycle after reg_rst_n returned %08h, expected %08h", data, ID_VALUE));
+        end
+      end
+      begin
+        repeat (200) @(posedge clk);
+        release_completions();
+      end
+    join
+    reg_expect(REG_LOAD_REP2, read_id ? 32'h111 : 32'h222, $sformatf("LOAD_REP2 after the %s", what));
+    reg_expect(REG_ID, ID_VALUE, "ID after the cut load command");
+    reg_read(REG_STATUS, data);
+    if (data[15:8] !== 8'd0 || data[20] !== 1'b0) begin
+      fail($sformatf("STATUS %08h: a load is queued after reg_rst_n dropped the waiting command", data));
+    end
+
+    // The whole backlog drains, and the cut command never fetches its image.
+    wait_all_done();
+    wait_loads(data);
+    if (u_mem.loader_beats(image_cut, IMAGE_BYTES) != 0) begin
+      fail($sformatf("the LOAD_CMD cut by reg_rst_n fetched %0d image beats from %010h", u_mem.loader_beats(
+                     image_cut, IMAGE_BYTES), image_cut));
+    end
+
+    // Software loads again, and the records of dictionary 3 decode with the new image and parameters.
+    beats_before = u_mem.loader_beats(image, IMAGE_BYTES);
+    stage_load(3, image);
+    command_load(3);
+    index = next_descriptor(8'h08, tag_low, tag_high, 0);
+    while (index >= 0) begin
+      submit(ops[index][127:0]);
+      index = next_descriptor(8'h08, tag_low, tag_high, 0);
+    end
+    wait_all_done();
+    wait_loads(data);
+    if (u_mem.loader_beats(image, IMAGE_BYTES) - beats_before != IMAGE_BEATS) begin
+      fail($sformatf("the LOAD_CMD issued again fetched %0d beats from %010h, expected %0d",
+                     u_mem.loader_beats(image, IMAGE_BYTES) - beats_before, image, IMAGE_BEATS));
+    end
+    if (u_mem.loader_beats(image_cut, IMAGE_BYTES) != 0) begin
+      fail($sformatf("the LOAD_CMD cut by reg_rst_n fetched %0d image beats from %010h after the new load",
+                     u_mem.loader_beats(image_cut, IMAGE_BYTES), image_cut));
+    end
+  endtask
+
+  task automatic test_reset_load();
+    logic [31:0] data;
+    real         latency;
+    partial_set = 1;
+    take_host_test();
+    measure_ack_latency(latency);
+    for (int d = 0; d < 3; d++) begin
+      stage_load(d, set_image(d));
+      command_load(d);
+    end
+    wait_loads(data);
+
+    // The records of dictionary 3 are split between the two cases by tag.
+    reset_load_case(0, 40'h03_0000, 0, 139, latency);
+    reset_load_case(1, 40'h03_4000, 140, TAGS - 1, latency);
+    host_test = 0;
+    finish_work();
+  endtask
+
+  // STATUS OF QUEUED LOADS
+  // Lets one more image through the held loader reads and waits until the loader has taken it.
+  task automatic pass_one_image();
+    automatic longint target = u_mem.beats_sent[LOADER_ID] + IMAGE_BEATS;
+    int waited = 0;
+    u_mem.hold_reads(LOADER_ID, IMAGE_BEATS);
+    while (u_mem.beats_sent[LOADER_ID] < target && waited < 20000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (u_mem.beats_sent[LOADER_ID] < target) begin
+      fail("the loader did not fetch a whole image");
+    end
+    repeat (200) @(posedge clk);
+  endtask
+
+  // Polls STATUS until no load is queued or running. The bit of a watched load may fall only once its
+  // dictionary is valid, and stays low after it falls.
+  task automatic watch_loads(logic [7:0] loads, logic [31:0] final_value, string what);
+    logic [31:0] status;
+    logic [7:0]  ended = '0;
+    int          polls = 0;
+    do begin
+      reg_read(REG_STATUS, status);
+      polls++;
+      for (int d = 0; d < 8; d++) begin
+        if (loads[d] && status[8 + d] === 1'b0 && status[d] !== 1'b1) begin
+          fail($sformatf("%s: STATUS %08h shows the load of %0d neither queued, running nor done", what, status, d));
+        end
+        if (loads[d] && status[8 + d] === 1'b1 && ended[d]) begin
+          fail($sformatf("%s: STATUS %08h shows the load of %0d again after its bit fell", what, status, d));
+        end
+        ended[d] = ended[d] | (status[8 + d] === 1'b0);
+      end
+    end while (status[20:8] !== 13'd0 && polls < 2000);
+    if (status !== final_value) begin
+      fail($sformatf("%s: STATUS reads %08h once the loads are done, expected %08h", what, status, final_value));
+    end
+  endtask
+
+  task automatic test_status_queue();
+    logic [31:0] data;
+    bit          acknowledged = 0;
+    bit          timed_out = 0;
+    int          index;
+    partial_set = 1;
+    take_host_test();
+
+    // Two loads of different dictionaries, the first held by the memory
+    u_mem.hold_reads(LOADER_ID, 0);
+    stage_load(0, set_image(0));
+    command_load(0);
+    stage_load(1, set_image(1));
+    command_load(1);
+    repeat (100) @(posedge clk);
+    reg_expect(REG_STATUS, 32'h0010_0300, "load of 0 running with its image held, load of 1 queued");
+    pass_one_image();
+    reg_expect(REG_STATUS, 32'h0010_0201, "load of 0 done, load of 1 running with its image held");
+    u_mem.release_reads();
+    watch_loads(8'h03, 32'h0000_0003, "loads of 0 and 1");
+
+    // Two loads of one dictionary with another load between them
+    u_mem.hold_reads(LOADER_ID, 0);
+    stage_load(2, set_image(2));
+    command_load(2);
+    stage_load(1, set_image(1));
+    command_load(1);
+    stage_load(2, set_image(2));
+    command_load(2);
+    repeat (100) @(posedge clk);
+    reg_expect(REG_STATUS, 32'h0010_0603, "load of 2 running with its image held, loads of 1 and 2 queued");
+    pass_one_image();
+    reg_expect(REG_STATUS, 32'h0010_0607, "first load of 2 done, load of 1 running, second load of 2 queued");
+    pass_one_image();
+    reg_expect(REG_STATUS, 32'h0010_0407, "load of 1 done, second load of 2 running with its image held");
+    u_mem.release_reads();
+    watch_loads(8'h06, 32'h0000_0007, "loads of 2, 1 and 2");
+
+    // A load behind a descriptor that waits at the head for a completion entry
+    fill_queues(8'h07, CPL_ENTRIES + 1);
+    reg_expect(REG_STATUS, 32'h0000_0007, "descriptor waiting at the head for a completion entry");
+    stage_load(3, set_image(3));
+    fork
+      begin
+        command_load(3);
+        acknowledged = 1;
+        if (!timed_out) begin
+          reg_expect(REG_STATUS, 32'h0000_0807, "load of 3 queued behind a descriptor that waits for a completion entry");
+        end
+      end
+      begin
+        repeat (SETTLE) @(posedge clk);
+        if (!acknowledged) begin
+          timed_out = 1;
+          fail("LOAD_CMD not acknowledged with one descriptor in the queue");
+          release_completions();
+        end
+      end
+    join
+    release_completions();
+    watch_loads(8'h08, 32'h0000_000F, "load of 3 behind descriptors");
+
+    // A load at the head while engine 0 holds a record of its dictionary, whose fetch the memory holds
+    u_mem.hold_reads(0, 0);
+    index = next_descriptor(8'h01, 0, TAGS - 1, 1);
+    if (index < 0) begin
+      fail("vector error: no record of dictionary 0 for an engine");
+    end else begin
+      submit(ops[index][127:0]);
+    end
+    repeat (200) @(posedge clk);
+    stage_load(0, set_image(0));
+    command_load(0);
+    repeat (100) @(posedge clk);
+    reg_expect(REG_STATUS, 32'h0011_010F, "load of 0 at the head while engine 0 holds a record of 0");
+    u_mem.release_reads();
+    watch_loads(8'h01, 32'h0000_000F, "load of 0 behind engine 0");
+    host_test = 0;
+    finish_work();
+  endtask
+
   // SET UP
   task automatic configure(string name);
     int ready_pct = 85;
@@ -1234,7 +1646,7 @@ module zdec_tb;
       "reset_clk", "reset_reg": begin
         set_name = "directed";
       end
-      "reset_min": begin
+      "reset_min", "reset_load", "status_queue": begin
         set_name = "short";
       end
       // Timed batches: the memory answers every read after a fixed latency and never holds a channel.
@@ -1293,6 +1705,7 @@ module zdec_tb;
       cpl_expected[t] = 32'hFFFF_FFFF;
     end
     $readmemh({dir, "/cpl.hex"}, cpl_expected);
+    note_set_loads();
     $display("INFO: %0d operations", ops_count);
   endtask
 
@@ -1384,6 +1797,8 @@ module zdec_tb;
       "reset_clk": test_reset_clk();
       "reset_reg": test_reset_reg();
       "reset_min": test_reset_min();
+      "reset_load": test_reset_load();
+      "status_queue": test_status_queue();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     end_run();

@@ -97,6 +97,12 @@ module zdec_tb_axi_mem (
   int           aw_hold = 0;
   int           b_hold = 0;
 
+  // Reads held by ID, and the loader's bursts
+  int           held_read_id = -1;      // new bursts of this ID wait, -1 for none
+  int           held_read_beats = 0;    // beats of it still let through
+  longint       beats_sent [READ_IDS];
+  logic [19:0]  loader_bursts [$];      // {len[3:0], word[15:0]} of each burst on ID 4
+
   // Previous cycle, for the hold checks.
   logic         prev_arvalid = 0;
   logic         prev_arready = 0;
@@ -260,6 +266,22 @@ module zdec_tb_axi_mem (
     return mismatches;
   endfunction
 
+  // Words of one output region, from its first word to the end of its capacity, unlike the expected memory.
+  function automatic int compare_region(logic [39:0] address, int bytes);
+    int mismatches = 0;
+    int last = (int'(address[20:0]) + (bytes > 0 ? bytes : 1) - 1) / 32;
+    for (int w = int'(address[20:5]); w <= last && w < WORDS; w++) begin
+      if (!expected[w][256] && mem[w] !== expected[w][255:0]) begin
+        mismatches++;
+        if (mismatches <= 4) begin
+          $display("FAIL: output word %05h (address %06h) is %h, expected %h", w, w * 32, mem[w],
+                   expected[w][255:0]);
+        end
+      end
+    end
+    return mismatches;
+  endfunction
+
   function automatic bit idle();
     return read_queue.size() == 0 && aw_queue.size() == 0 && w_data_queue.size() == 0 && b_queue.size() == 0 &&
            !rvalid && !bvalid;
@@ -277,6 +299,32 @@ module zdec_tb_axi_mem (
 
   function automatic bit write_mid_burst();
     return aw_beat > 0 || (w_data_queue.size() > 0 && !w_last_queue[0]);
+  endfunction
+
+  // READ HOLD
+  // New bursts of one ID wait once the given number of its beats has been sent. A burst already started
+  // is finished, so that other IDs are not blocked behind it.
+  function automatic void hold_reads(int id, int beats);
+    held_read_id = id;
+    held_read_beats = beats;
+  endfunction
+
+  function automatic void release_reads();
+    held_read_id = -1;
+  endfunction
+
+  // Beats requested on the loader's ID inside [address, address + bytes).
+  function automatic int loader_beats(logic [39:0] address, int bytes);
+    int beats = 0;
+    foreach (loader_bursts[i]) begin
+      for (int k = 0; k <= int'(loader_bursts[i][19:16]); k++) begin
+        automatic int word = int'(loader_bursts[i][15:0]) + k;
+        if (word >= int'(address[20:5]) && word < int'(address[20:5]) + bytes / 32) begin
+          beats++;
+        end
+      end
+    end
+    return beats;
   endfunction
 
   function automatic void drop_all();
@@ -415,6 +463,9 @@ module zdec_tb_axi_mem (
           end
           read_queue.push_back({40'(cycle + longint'(pick(r_latency_min, r_latency_max))), arid, arlen[3:0],
                                 araddr[20:5]});
+          if (arid == 4'(READ_IDS - 1)) begin
+            loader_bursts.push_back({arlen[3:0], araddr[20:5]});
+          end
         end
       end
       arready <= (reset_high < GRACE) || (read_queue.size() < 48 && chance(ar_ready_pct));
@@ -422,6 +473,9 @@ module zdec_tb_axi_mem (
       // R beat taken
       if (rvalid && rready === 1'b1) begin
         activity++;
+        if (rid < 4'(READ_IDS)) begin
+          beats_sent[rid]++;
+        end
         read_beat[rid]++;
         read_lock = int'(rid);
         if (rlast) begin
@@ -449,7 +503,8 @@ module zdec_tb_axi_mem (
           end
         end
         foreach (first[id]) begin
-          if (first[id] >= 0 && longint'(read_queue[first[id]][63:24]) <= cycle) begin
+          if (first[id] >= 0 && longint'(read_queue[first[id]][63:24]) <= cycle &&
+              !(id == held_read_id && read_beat[id] == 0 && held_read_beats <= 0)) begin
             if (interleave || read_lock < 0 || read_lock == id) begin
               candidates.push_back(first[id]);
             end
@@ -461,6 +516,9 @@ module zdec_tb_axi_mem (
           automatic int index = candidates[pick(0, candidates.size() - 1)];
           automatic logic [3:0]  id = read_queue[index][23:20];
           automatic logic [15:0] word = read_queue[index][15:0] + 16'(read_beat[id]);
+          if (int'(id) == held_read_id) begin
+            held_read_beats--;
+          end
           rvalid <= 1;
           rid <= id;
           rdata <= mem[word];
@@ -594,6 +652,9 @@ module zdec_tb_axi_mem (
     read_lock = -1;
     foreach (read_beat[i]) begin
       read_beat[i] = 0;
+    end
+    foreach (beats_sent[i]) begin
+      beats_sent[i] = 0;
     end
     arready = 0;
     rvalid = 0;

@@ -23,6 +23,7 @@ module zdec_tb_reg_host (
   longint cycle = 0;
   longint acks = 0;
   realtime ack_seen_time = 0;           // falling edge at which the last acknowledge was seen
+  realtime request_time = 0;            // falling edge at which the last request was raised
 
   logic   prev_req = 0;
   logic   prev_ack = 0;
@@ -52,6 +53,7 @@ module zdec_tb_reg_host (
     reg_addr <= address;
     reg_wdata <= data;
     reg_req <= 1;
+    request_time = $realtime;
 
     forever begin
       @(negedge reg_clk);

@@ -24,6 +24,8 @@ runs=(
   "+test=raw"
   "+test=streams"
   "+test=rates"
+  "+test=reset_load"
+  "+test=status_queue"
 )
 if [ $# -gt 0 ]; then
   selected=()
