@@ -9,7 +9,7 @@ module zdec_desc_queue #(
   output logic         desc_ready,
   input  logic [127:0] desc_data,
 
-  input  logic         load_valid,               // level, held until load_accept
+  input  logic         load_valid,               // level, held until load_accept or dropped
   input  logic [117:0] load_data,
   output logic         load_accept,
 

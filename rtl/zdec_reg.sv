@@ -17,6 +17,8 @@ module zdec_reg
   output logic                     load_valid,
   output logic [117:0]             load_data,
   input  logic                     load_accept,
+  input  logic                     load_start,
+  input  logic [2:0]               load_start_dict,
 
   // STATUS
   input  logic [DICTS-1:0]         dict_valid,
@@ -216,6 +218,30 @@ module zdec_reg
     end
   end
 
+  // QUEUED LOADS
+  // Commands accepted into the descriptor queue and not yet started, by
+  // dictionary. The queue and the dispatcher's entry hold at most five.
+  logic [DICTS-1:0][2:0] load_queued;
+  logic [DICTS-1:0]      load_pending;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      load_queued <= '0;
+    end else begin
+      for (int d = 0; d < DICTS; d++) begin
+        load_queued[d] <= load_queued[d]
+                          + 3'(load_valid && load_accept && (load_data[2:0] == 3'(d)))
+                          - 3'(load_start && (load_start_dict == 3'(d)));
+      end
+    end
+  end
+
+  always_comb begin
+    for (int d = 0; d < DICTS; d++) begin
+      load_pending[d] = dict_loading[d] || (load_queued[d] != 3'd0);
+    end
+  end
+
   // READ DATA
   logic [31:0] read_value;
 
@@ -224,7 +250,7 @@ module zdec_reg
     case (command_addr)
       A_ID:            read_value = 32'h5A44_0100;
       A_CONFIG:        read_value = {16'd0, 4'(DICTS), 4'(ENGINES), 8'(ENGINE_WIDTH)};
-      A_STATUS:        read_value = {11'd0, stopped, engine_busy, dict_loading, dict_valid};
+      A_STATUS:        read_value = {11'd0, stopped, engine_busy, load_pending, dict_valid};
       A_LOAD_ADDR_LO:  read_value = load_addr_lo;
       A_LOAD_ADDR_HI:  read_value = {24'd0, load_addr_hi};
       A_LOAD_CONTENT:  read_value = {18'd0, load_content};
@@ -277,10 +303,16 @@ module zdec_reg
             state <= R_IDLE;
           end
         end
+        // A command that the queue has not taken when the request falls
+        // (reg_rst_n) is dropped without an acknowledge, so that the
+        // acknowledge never answers a later request.
         R_LOAD: begin
           if (load_accept) begin
             load_valid <= 1'b0;
-            ack        <= 1'b1;
+            ack        <= request_sync;
+            state      <= R_IDLE;
+          end else if (!request_sync) begin
+            load_valid <= 1'b0;
             state      <= R_IDLE;
           end
         end

@@ -433,6 +433,8 @@ module zdec_top
     .load_valid    (load_valid),
     .load_data     (load_data),
     .load_accept   (load_accept),
+    .load_start    (load_start),
+    .load_start_dict (load_command[2:0]),
     .dict_valid    (dict_valid),
     .dict_loading  (dict_loading),
     .engine_busy   (engine_busy),
