@@ -33,3 +33,8 @@ set_input_delay {*}$outside -max 500 $engine_inputs
 set_input_delay {*}$outside -min 25 $engine_inputs
 set_output_delay {*}$outside -max 500 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
+
+# Scan enable
+# Case analysis holds scan_en in this mode. It keeps shift mode's 1.0 ns budget, which
+# the layout flow times when it frees the pin to build the enable tree.
+set_input_delay {*}$outside -max 1000 [get_ports scan_en]

@@ -5,10 +5,6 @@ set_clock_uncertainty -setup 25 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 set_clock_transition 20 [get_clocks clk]
 
-# MODE
-# Scan shift: every flop takes its scan input and the clock gates are held open.
-set_case_analysis 1 [get_ports scan_en]
-
 # DERATES
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
@@ -24,7 +20,8 @@ if {![info exists ::abstract_view]} {
 set_load 4 [all_outputs]
 
 # PORT BUDGETS
-# Shift ports get 1.0 ns outside the engine, the same as at the die's pins.
+# Shift ports get 1.0 ns outside the engine, the same as at the die's pins. scan_en is
+# timed like the others, to every scan flop and clock gate.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set_input_delay {*}$outside -max 1000 $engine_inputs

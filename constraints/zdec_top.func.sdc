@@ -52,9 +52,10 @@ set_input_delay {*}$reg_outside -min 0 [get_ports {reg_req reg_we reg_addr* reg_
 set_output_delay {*}$reg_outside -max 1500 [get_ports {reg_ack reg_rdata*}]
 set_output_delay {*}$reg_outside -min 0 [get_ports {reg_ack reg_rdata*}]
 
-# Scan enable. Case analysis holds it in this mode; the layout flow frees it so that the
-# enable tree is built and timed against the core clock.
-set_input_delay {*}$core_outside -max 250 [get_ports scan_en]
+# Scan enable
+# Case analysis holds scan_en in this mode. It keeps shift mode's 1.0 ns budget, which
+# the layout flow times when it frees the pin to build the enable tree.
+set_input_delay {*}$core_outside -max 1000 [get_ports scan_en]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
 
 # Scan, chains 0 to 16 on clk and chain 17 on reg_clk

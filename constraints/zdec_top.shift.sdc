@@ -10,10 +10,6 @@ set_clock_uncertainty -setup 100 [get_clocks reg_clk]
 set_clock_uncertainty -hold 8 [get_clocks reg_clk]
 set_clock_transition 20 [get_clocks reg_clk]
 
-# MODE
-# Scan shift: every flop takes its scan input and the clock gates are held open.
-set_case_analysis 1 [get_ports scan_en]
-
 # DERATES
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
@@ -46,6 +42,12 @@ set_input_delay {*}$reg_outside -max 1000 [get_ports {reg_req reg_we reg_addr* r
 set_input_delay {*}$reg_outside -min 0 [get_ports {reg_req reg_we reg_addr* reg_wdata*}]
 set_output_delay {*}$reg_outside -max 1000 [get_ports {reg_ack reg_rdata*}]
 set_output_delay {*}$reg_outside -min 0 [get_ports {reg_ack reg_rdata*}]
+
+# Scan enable, timed to the scan flops and clock gates of both clocks
+set_input_delay {*}$core_outside -max 1000 [get_ports scan_en]
+set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
+set_input_delay {*}$reg_outside -max 1000 -add_delay [get_ports scan_en]
+set_input_delay {*}$reg_outside -min 0 -add_delay [get_ports scan_en]
 
 # Scan, chains 0 to 16 on clk and chain 17 on reg_clk
 set core_scan_in {}

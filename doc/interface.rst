@@ -128,6 +128,12 @@ The AXI signals are named after the prefix with their AXI4 channel names (``axi_
 ``axi_wr_wdata``). The ports carry no lock, cache, protection, QoS, region or user signals, and the
 SoC integration ties them at the fabric.
 
+``scan_en`` is held low in functional operation. In scan shift both clocks run at 200 MHz, and every
+port has 1.0 ns outside the die, counted from the rising edge at the port registers. ``scan_en`` and
+``scan_in`` may change from a rising edge of ``clk`` or ``reg_clk`` on, and must have settled 1.0 ns
+after it, which is 4.0 ns before the next edge. ``scan_out`` holds until the edge and has settled
+4.0 ns after it.
+
 Descriptors
 -----------
 
@@ -547,6 +553,8 @@ Rules at the engine ports:
   sends ``done_valid`` alone.
 - Without contention a match read returns within 8 cycles and a fill pass ends within 264, both
   counted from the request in the engine's output register.
+- In scan shift every engine port, ``scan_en`` included, has 1.0 ns outside the partition, as at the
+  die's pins.
 
 Resets at the ports
 -------------------

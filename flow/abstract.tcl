@@ -13,6 +13,10 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 read_spef $results/6_final.spef
 
+# The views carry scan_en's setup and hold, which the top's shift mode checks at the
+# partitions' pins.
+unset_case_analysis [get_ports scan_en]
+
 file mkdir $results/abstract
 write_timing_model -library_name ${design}_$corner $results/abstract/${design}_$corner.lib
 if {$corner eq "SS"} {

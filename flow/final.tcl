@@ -49,5 +49,10 @@ report_design_area >> $results/6_final_slack.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $results/6_final_slack.rpt
 check_setup -unconstrained_endpoints -verbose > $results/6_final_unconstrained.rpt
 
-write_sdc $results/6_final.sdc
+# HAND-OFF CONSTRAINTS
+# The committed mode constraints go out as they are, since the flow's own timing frees
+# scan_en.
+foreach mode {func shift} {
+    file copy -force constraints/$design.$mode.sdc $results/6_final.$mode.sdc
+}
 save_stage 6_final

@@ -63,12 +63,13 @@ proc save_stage {name} {
     write_verilog $::results/$name.v
 }
 
-# The flow frees scan_en, so that the shift paths into the scan inputs get hold repair
-# too; the sign-off modes fix it by case analysis. Its setup counts only in shift mode at
-# 5 ns, so here only its hold is checked.
+# The flow times one mode, func, where case analysis holds scan_en. It frees the pin so
+# that the enable tree and the shift paths are repaired too. scan_en changes only in
+# shift mode, whose 5 ns period replaces the core clock's for its setup, as in the shift
+# mode's constraints. Hold is checked as in both modes.
 proc free_scan_enable {} {
     unset_case_analysis [get_ports scan_en]
-    set_false_path -setup -from [get_ports scan_en]
+    set_max_delay 5000 -from [get_ports scan_en]
 }
 
 # Cell area of the standard cells and of the macros, in um2.
