@@ -39,8 +39,9 @@ define content_key
 endef
 
 SYNTH_FILES = tools/synth.tcl flow/settings.mk tools/tools.mk
-# A level's own scripts: its routing settings belong to the route stage, the rest to the floorplan.
-level_files = $(if $(filter route,$(2)),$(wildcard flow/$(1)/route.tcl),$(filter-out %/route.tcl,$(wildcard flow/$(1)/*.tcl)))
+# A level's own scripts: its clock-tree and routing settings belong to those stages, the rest to
+# the floorplan.
+level_files = $(if $(filter cts route,$(2)),$(wildcard flow/$(1)/$(2).tcl),$(filter-out %/cts.tcl %/route.tcl,$(wildcard flow/$(1)/*.tcl)))
 # The ECO stage's hook belongs to that stage alone.
 LAYOUT_FILES = flow/setup.tcl $(filter-out %/eco.tcl,$(wildcard tools/hooks/*.tcl))
 ECO_FILES = flow/eco.tcl $(wildcard tools/hooks/eco.tcl)
@@ -92,7 +93,7 @@ $(ENGINE)/4_place.key: FORCE $(ENGINE)/3_scan.key flow/place.tcl flow/stitch.tcl
 $(ENGINE)/4_place.odb: $(ENGINE)/4_place.key | $(ENGINE)/3_scan.odb
 	$(call run_layout,$(ENGINE_ENV),flow/place.tcl,$(ENGINE)/4_place.log)
 
-$(ENGINE)/5_cts.key: FORCE $(ENGINE)/4_place.key flow/cts.tcl
+$(ENGINE)/5_cts.key: FORCE $(ENGINE)/4_place.key flow/cts.tcl $(call level_files,engine,cts)
 	$(content_key)
 
 $(ENGINE)/5_cts.odb: $(ENGINE)/5_cts.key | $(ENGINE)/4_place.odb
@@ -111,7 +112,7 @@ $(ENGINE)/6_eco.key: FORCE $(ENGINE)/6_route.key $(ECO_FILES)
 $(ENGINE)/6_eco.odb: $(ENGINE)/6_eco.key | $(ENGINE)/6_route.odb
 	$(call run_layout,$(ENGINE_CLOCKED_ENV),flow/eco.tcl,$(ENGINE)/6_eco.log)
 
-$(ENGINE)/6_final.key: FORCE $(ENGINE)/6_eco.key flow/final.tcl
+$(ENGINE)/6_final.key: FORCE $(ENGINE)/6_eco.key flow/final.tcl constraints/zdec_engine.shift.sdc
 	$(content_key)
 
 $(ENGINE)/6_final.odb: $(ENGINE)/6_final.key | $(ENGINE)/6_eco.odb
@@ -155,7 +156,7 @@ $(TOP)/4_place.key: FORCE $(TOP)/3_scan.key flow/place.tcl flow/stitch.tcl
 $(TOP)/4_place.odb: $(TOP)/4_place.key | $(TOP)/3_scan.odb
 	$(call run_layout,$(TOP_ENV),flow/place.tcl,$(TOP)/4_place.log)
 
-$(TOP)/5_cts.key: FORCE $(TOP)/4_place.key flow/cts.tcl
+$(TOP)/5_cts.key: FORCE $(TOP)/4_place.key flow/cts.tcl $(call level_files,top,cts)
 	$(content_key)
 
 $(TOP)/5_cts.odb: $(TOP)/5_cts.key | $(TOP)/4_place.odb
@@ -174,7 +175,7 @@ $(TOP)/6_eco.key: FORCE $(TOP)/6_route.key $(ECO_FILES)
 $(TOP)/6_eco.odb: $(TOP)/6_eco.key | $(TOP)/6_route.odb
 	$(call run_layout,$(TOP_CLOCKED_ENV),flow/eco.tcl,$(TOP)/6_eco.log)
 
-$(TOP)/6_final.key: FORCE $(TOP)/6_eco.key flow/final.tcl
+$(TOP)/6_final.key: FORCE $(TOP)/6_eco.key flow/final.tcl constraints/zdec_top.shift.sdc
 	$(content_key)
 
 $(TOP)/6_final.odb: $(TOP)/6_final.key | $(TOP)/6_eco.odb

@@ -139,8 +139,13 @@ report_clock_skew -hold >> $results/5_cts_skew.rpt
 # Hold is repaired at both corners with a margin for the routed wires and for flat timing
 # across the levels, which reads block hold a few picoseconds worse. Rebuilt logic can
 # take a port's buffer with it: inputs left without one get a new buffer.
+set setup_repair_args {}
+set level_settings [file dirname [info script]]/$::env(LEVEL)/cts.tcl
+if {[file exists $level_settings]} {
+    source $level_settings
+}
 repair_design
-repair_timing -setup
+repair_timing -setup {*}$setup_repair_args
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 buffer_bare_inputs
 detailed_placement

@@ -3,7 +3,9 @@ load_clocked_stage 5_cts
 
 # GLOBAL ROUTE
 # The routing layers stay as the floorplan set them. A level may keep part of each layer
-# back from the global router in a file of its own.
+# back from the global router, and give the setup repair below options of its own, in a
+# file of its own.
+set setup_repair_args {}
 set level_settings [file dirname [info script]]/$::env(LEVEL)/route.tcl
 if {[file exists $level_settings]} {
     source $level_settings
@@ -15,7 +17,7 @@ write_guides $results/6_route.guide
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
-repair_timing -setup -skip_pin_swap
+repair_timing -setup -skip_pin_swap {*}$setup_repair_args
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 buffer_bare_inputs
 detailed_placement
