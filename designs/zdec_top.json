@@ -93,16 +93,14 @@
       "+test=directed",
       "+test=errors",
       "+test=reload",
-      "+test=short",
+      "+test=short,status_queue",
       "+test=reset_clk",
-      "+test=reset_reg",
+      "+test=reset_reg,reset_load",
       "+test=reset_min",
       "+test=mixed +seed=7",
       "+test=raw",
       "+test=streams",
-      "+test=rates",
-      "+test=reset_load",
-      "+test=status_queue"
+      "+test=rates"
     ],
     "timescale": "1ns/1ps"
   },

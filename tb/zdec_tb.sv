@@ -23,6 +23,7 @@ module zdec_tb;
   localparam int      SETTLE        = 2000;      // clk cycles
   localparam int      TAKE_LIMIT    = 5;         // reg_clk cycles from reg_rst_n high to a request taken
   localparam logic [31:0] ID_VALUE  = 32'h5A44_0100;
+  localparam logic [39:0] FILLER_IMAGE = 40'h01F_C000;  // last 16 KB of the memory model
 
   // Register map
   localparam logic [15:0] REG_ID            = 16'h000;
@@ -200,6 +201,8 @@ module zdec_tb;
   );
 
   // RUN SETTINGS
+  string       test_list = "directed";   // +test, names separated by commas
+  string       test_names [$];
   string       test_name = "directed";
   string       set_name = "";
   string       vector_dir = "tests/cases/vectors";
@@ -276,6 +279,9 @@ module zdec_tb;
   int           errors = 0;
   int           reports = 0;
   bit           ended = 0;
+  longint       test_start_cycle = 0;
+  int           test_start_failures = 0;
+  bit           test_reported = 0;
 
   logic         prev_cpl_valid = 0;
   logic         prev_cpl_ready = 0;
@@ -747,19 +753,33 @@ module zdec_tb;
       end_run();
     end
     if (cycle > cycle_limit && !ended) begin
-      fail($sformatf("run exceeded %0d cycles", cycle_limit));
+      fail($sformatf("test %s exceeded %0d cycles", test_name, cycle_limit - test_start_cycle));
       end_run();
     end
   end
 
   // RUN END
-  function automatic void end_run();
-    int total = errors + u_mem.errors + u_reg.errors;
-    ended = 1;
+  function automatic int failure_count();
+    return errors + u_mem.errors + u_reg.errors;
+  endfunction
+
+  function automatic void report_test();
+    test_reported = 1;
     $display("INFO: %0d completions checked against memory when presented, the closest %0d cycles after its last response",
              written_checks, written_margin);
     $display("INFO: test %s set %s seed %0d: %0d cycles, %0d records completed, %0d failures", test_name, set_name,
-             seed, cycle, completed, total);
+             seed, cycle - test_start_cycle, completed, failure_count() - test_start_failures);
+  endfunction
+
+  function automatic void end_run();
+    int total = failure_count();
+    ended = 1;
+    if (!test_reported) begin
+      report_test();
+    end
+    if (test_names.size() > 1) begin
+      $display("INFO: run %s seed %0d: %0d cycles, %0d failures", test_list, seed, cycle, total);
+    end
     $display("FIGURE cycles %0d", cycle);
     if (total == 0) begin
       $display("BENCH PASS");
@@ -1626,6 +1646,7 @@ module zdec_tb;
     set_name = name;
     desc_gap_pct = 10;
     cpl_ready_pct = 80;
+    reg_period_ns = 3.333;
     case (test_name)
       "workload": begin
         ready_pct = 95;
@@ -1709,37 +1730,145 @@ module zdec_tb;
     $display("INFO: %0d operations", ops_count);
   endtask
 
-  // MAIN
-  initial begin
-    foreach (last_order[e]) begin
-      last_order[e] = -1;
+  // TEST SEQUENCE
+  function automatic void parse_tests(string list);
+    int first = 0;
+    test_names.delete();
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list.getc(i) == ",") begin
+        test_names.push_back(list.substr(first, i - 1));
+        first = i + 1;
+      end
+    end
+  endfunction
+
+  // Bench state that a test takes as fresh.
+  function automatic void clear_bench();
+    forget_work();
+    clear_tallies();
+    foreach (tag_order[t]) begin
+      tag_order[t] = 0;
+    end
+    foreach (engine_records[e]) begin
       engine_records[e] = 0;
       engine_first_cpl[e] = -1;
       engine_last_cpl[e] = 0;
     end
-    foreach (status_count[s]) begin
-      status_count[s] = 0;
+    cpl_cycles.delete();
+    cpl_bytes.delete();
+    partial_set = 0;
+    dict_valid = '0;
+    staged_addr_lo = '0;
+    staged_addr_hi = '0;
+    tallies_known = 1;
+    first_desc_cycle = -1;
+    last_cpl_cycle = 0;
+    cpl_hold_until = 0;
+    cpl_hold_armed = 0;
+    stall_check = 1;
+    ops_abort = 0;
+    host_ops = 0;
+    host_test = 0;
+    timer_start = 0;
+    writes_cleared = 0;
+    writes_after = 0;
+    written_checks = 0;
+    written_margin = -1;
+    reports = 0;
+    u_mem.clear_test_state();
+    u_reg.reports = 0;
+  endfunction
+
+  // Each test starts from the same random state, settings and vectors as in a run of its own.
+  task automatic set_up(string name);
+    test_name = name;
+    test_start_cycle = cycle;
+    test_start_failures = failure_count();
+    test_reported = 0;
+    cycle_limit = cycle + (name == "workload" ? 600000 : 400000);
+    rng = seed * 32'h2545_F491 + 32'h6A09_E667;
+    clear_bench();
+    configure(name);
+    load_vectors();
+  endtask
+
+  // Both pins rise after their counts from the fall: the minimum lengths for reset_min, longer otherwise.
+  task automatic release_resets(bit minimum);
+    fork
+      begin
+        repeat (minimum ? RST_MIN : 2 * RST_MIN) @(posedge clk);
+        #(period_ns * 0.37);
+        rst_n = 1;
+      end
+      begin
+        repeat (minimum ? REG_RST_MIN : REG_RST_MIN + 4) @(posedge reg_clk);
+        #(reg_period_ns * 0.61);
+        reg_rst_n = 1;
+      end
+    join
+  endtask
+
+  // Fills every bank with a filler image, because rst_n leaves the banks as they are and the next test
+  // loads the same dictionaries. A load that failed to write its bank would otherwise go unseen.
+  task automatic scrub_banks();
+    logic [31:0] status;
+    u_mem.fill_image(FILLER_IMAGE);
+    take_host_test();
+    reg_write(REG_LOAD_ADDR_LO, FILLER_IMAGE[31:0]);
+    reg_write(REG_LOAD_ADDR_HI, {24'd0, FILLER_IMAGE[39:32]});
+    for (int d = 0; d < 8; d++) begin
+      reg_write(REG_LOAD_CMD, 32'(d));
     end
-    foreach (tag_submitted[t]) begin
-      tag_submitted[t] = 0;
-      tag_accepted[t] = 0;
-      tag_completed[t] = 0;
-      tag_order[t] = 0;
+    wait_loads(status);
+    if (status[7:0] !== 8'hFF) begin
+      fail($sformatf("STATUS %08h after the filler loads, expected every dictionary valid", status));
     end
+    host_test = 0;
+  endtask
+
+  // Between two tests of a run: both resets together, with the memory model and the vectors set up
+  // again while rst_n is low.
+  task automatic restart(string name);
+    scrub_banks();
+    @(posedge clk);
+    #(period_ns * 0.37);
+    rst_n = 0;
+    reg_rst_n = 0;
+    fork
+      release_resets(name == "reset_min");
+      begin
+        repeat (GRACE + 1) @(posedge clk);
+        set_up(name);
+      end
+    join
+  endtask
+
+  task automatic run_test();
+    case (test_name)
+      "workload": test_workload();
+      "directed", "errors", "reload", "mixed", "raw", "streams", "rates": test_plain();
+      "short": test_short();
+      "reset_clk": test_reset_clk();
+      "reset_reg": test_reset_reg();
+      "reset_min": test_reset_min();
+      "reset_load": test_reset_load();
+      "status_queue": test_status_queue();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+  endtask
+
+  // MAIN
+  initial begin
     desc_valid = 0;
     desc_data = '0;
     cpl_ready = 0;
 
-    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("test=%s", test_list));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("vectors=%s", vector_dir));
-    rng = seed * 32'h2545_F491 + 32'h6A09_E667;
-    if (test_name == "workload") begin
-      cycle_limit = 600000;
-    end
-    configure(test_name);
-    load_vectors();
+    parse_tests(test_list);
+    set_up(test_names[0]);
 
     fork
       forever begin
@@ -1758,49 +1887,17 @@ module zdec_tb;
     // Assertions stay off through the power-on reset, because the engines see it only five edges after
     // the pin and a random start state can break a property before that.
     $assertoff;
-
-    // Power-on reset: both pins low from the start; reset_min holds them for their minimum lengths.
-    if (test_name == "reset_min") begin
-      fork
-        begin
-          repeat (RST_MIN) @(posedge clk);
-          #(period_ns * 0.37);
-          rst_n = 1;
-        end
-        begin
-          repeat (REG_RST_MIN) @(posedge reg_clk);
-          #(reg_period_ns * 0.61);
-          reg_rst_n = 1;
-        end
-      join
-    end else begin
-      fork
-        begin
-          repeat (2 * RST_MIN) @(posedge clk);
-          #(period_ns * 0.37);
-          rst_n = 1;
-        end
-        begin
-          repeat (REG_RST_MIN + 4) @(posedge reg_clk);
-          #(reg_period_ns * 0.61);
-          reg_rst_n = 1;
-        end
-      join
-    end
+    release_resets(test_name == "reset_min");
     $asserton;
 
-    check_identity();
-    case (test_name)
-      "workload": test_workload();
-      "directed", "errors", "reload", "mixed", "raw", "streams", "rates": test_plain();
-      "short": test_short();
-      "reset_clk": test_reset_clk();
-      "reset_reg": test_reset_reg();
-      "reset_min": test_reset_min();
-      "reset_load": test_reset_load();
-      "status_queue": test_status_queue();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    foreach (test_names[i]) begin
+      if (i > 0) begin
+        restart(test_names[i]);
+      end
+      check_identity();
+      run_test();
+      report_test();
+    end
     end_run();
   end
 

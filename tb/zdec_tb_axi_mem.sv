@@ -327,6 +327,28 @@ module zdec_tb_axi_mem (
     return beats;
   endfunction
 
+  // A dictionary image of filler words, in memory that no set uses.
+  function automatic void fill_image(logic [39:0] address);
+    for (int w = int'(address[20:5]); w < int'(address[20:5]) + 512; w++) begin
+      mem[w] = {8{32'(w) ^ 32'h3C5A_96C3}};
+      rd_error[w] = 0;
+    end
+    note_image(address);
+  endfunction
+
+  // Read holds, beat counts, the loader's log and the write holds, cleared before each test of a run.
+  function automatic void clear_test_state();
+    held_read_id = -1;
+    held_read_beats = 0;
+    foreach (beats_sent[i]) begin
+      beats_sent[i] = 0;
+    end
+    loader_bursts.delete();
+    aw_hold = 0;
+    b_hold = 0;
+    reports = 0;
+  endfunction
+
   function automatic void drop_all();
     read_queue.delete();
     aw_queue.delete();

@@ -2,7 +2,7 @@
 set -u
 cd "$(dirname "$0")/.."
 
-# arguments: [two-state|four-state|both] [test name ...]
+# arguments: [two-state|four-state|both] [test name ...], where a name selects every run that holds it
 simulator=${1:-both}
 shift || true
 # FILELIST replaces the file list, PLUSARGS adds plusargs to every run, BENCH_OUT moves the build folder
@@ -11,27 +11,28 @@ extra=${PLUSARGS:-}
 period="+period_ns=0.833"
 out=${BENCH_OUT:-build/bench}
 
+# A run of several tests restarts the design and the bench between them.
 runs=(
   "+test=workload"
   "+test=directed"
   "+test=errors"
   "+test=reload"
-  "+test=short"
+  "+test=short,status_queue"
   "+test=reset_clk"
-  "+test=reset_reg"
+  "+test=reset_reg,reset_load"
   "+test=reset_min"
   "+test=mixed +seed=7"
   "+test=raw"
   "+test=streams"
   "+test=rates"
-  "+test=reset_load"
-  "+test=status_queue"
 )
 if [ $# -gt 0 ]; then
   selected=()
-  for name in "$@"; do
-    for run in "${runs[@]}"; do
-      case "$run" in "+test=$name"|"+test=$name "*) selected+=("$run") ;; esac
+  for run in "${runs[@]}"; do
+    tests=${run%% *}
+    tests=",${tests#+test=},"
+    for name in "$@"; do
+      case "$tests" in *",$name,"*) selected+=("$run"); break ;; esac
     done
   done
   runs=("${selected[@]}")
