@@ -319,8 +319,42 @@ are estimates unless marked extracted.
      - -
      - -
      - -
+   * - route-6
+     - zdec_engine
+     - 9b99767 (flow of 5c3e632)
+     - ECO on the routed design, extracted, GDS and views
+     - +9.0 (before the ECO -5.2)
+     - 0 (before the ECO -0.006)
+     - +9.4
+     - 3 edges left to the detailed router
+     - 0
+     - 97,637
+     - 40,522 (design)
+   * - route-6
+     - zdec_top
+     - 9b99767 (flow of 5c3e632)
+     - ECO on the routed design, extracted, GDS and views
+     - +0.07 (before the ECO -39.2)
+     - 0 (before the ECO -3.8)
+     - +8.7
+     - 1,236 at global route, cleared by the detailed router
+     - 0
+     - 82,165
+     - 312,102 (design)
+   * - signoff-14
+     - zdec_engine
+     - 9b99767 (route-6's layout)
+     - whole sign-off run, recorded: PASS
+     - +11.6 (sign-off)
+     - 0
+     - +7.9
+     - -
+     - 0 (125 of 621 windows)
+     - 97,615
+     - 16,889 (cells)
 
 The records are in this folder: ``place-2.rst``, ``place-3.rst``, ``route-1.rst``, ``signoff-1.rst``,
 ``equiv-1.rst``, ``route-2.rst``, ``route-3.rst``, ``signoff-2.rst``, ``route-4.rst``, ``signoff-3.rst``, ``signoff-4.rst``, ``route-5.rst``, ``signoff-5.rst``,
 ``signoff-6.rst``, ``signoff-7.rst``, ``signoff-8.rst``, ``signoff-9.rst``, ``signoff-10.rst``,
-``routing-rules-1.rst``, ``signoff-11.rst``, ``signoff-12.rst``, ``drc-review-1.rst``, ``signoff-13.rst``.
+``routing-rules-1.rst``, ``signoff-11.rst``, ``signoff-12.rst``, ``drc-review-1.rst``, ``signoff-13.rst``,
+``route-6.rst``, ``signoff-14.rst``.
