@@ -47,7 +47,8 @@ step bench_engine signoff_partial build/ci/engine_bench.log \
   signoff/zdec_engine.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_engine_function
 
 # FLOW AT FULL SIZE
-step flow env EQUIV_BUDGET_S=1500 make ci-flow
+# Eight threads, as the recorded layout runs: the layout repeats exactly only at one thread count.
+step flow env EQUIV_BUDGET_S=1500 make ci-flow THREADS=8
 step vt_share python3 scripts/vt_share.py build/zdec_engine/4_place.v build/zdec_top/4_place.v
 step scan_shift make scan-shift
 step scan_shift_negative make scan-shift-negative
