@@ -1261,7 +1261,8 @@ cells of each threshold voltage in every level's netlist and fails above 25%.
 RTL freeze
 ----------
 
-The RTL was frozen at commit 06ace08. Its last changes, each with the report that called for it:
+The RTL was frozen at commit 06ace08. Its last changes before the freeze, each with the report that
+called for it:
 
 - 06ace08: a descriptor for a held dictionary goes only to its holder. The testbench's fixed-latency
   check and a port monitor showed fill passes of up to 1,024 cycles and match reads of 21 cycles
@@ -1271,9 +1272,11 @@ The RTL was frozen at commit 06ace08. Its last changes, each with the report tha
 - d4045c8: no adder on the Huffman symbol loop after the table read, after the engine's first
   placement missed by 154 ps on that loop.
 
-From the freeze on, the RTL and the testbench change only by a patch under ``eco/`` that make
-applies to a copy, so that the frozen design's database can be rebuilt. The checks that ran on the
-frozen RTL are listed in the README with their runs.
+After the freeze the register block alone changed, at 9b99767: a load command that waits for room
+in the descriptor queue is dropped when its request falls (``reg_rst_n``), and STATUS[15:8] also
+shows load commands that the queue has accepted and the dispatcher has not started. Both levels
+were laid out again on it (route-6). The checks that ran on this RTL are listed in the README with
+their runs.
 
 Known weaknesses
 ----------------
@@ -1308,15 +1311,14 @@ not yet fixed. Each stays listed until a run shows it closed.
   decoder behaviour. The testbench now judges neither until the power-on reset has acted, and the
   gate simulation then passes from three random starts and from all ones at both levels (route-4,
   signoff-4).
-- Up to route-4 the flow's final stage timed the routed design on placement estimates. On their
-  own extraction route-4's engine met the clock by 10.4 ps and its top missed it by 14.0 ps. Since
-  route-5 an ECO stage repairs the routed database, and both levels meet the clock on their own
-  extraction (engine +12.4 ps, top +6.0 ps), as does flat timing (+6.0 ps setup at SS, +3.7 ps
-  hold at FF). Sign-off timed route-5's top in all six of its sessions (signoff-12), all met:
-  setup +3.0 ps at SS and hold +4.2 ps at FF are the smallest margins. The setup path is a
-  dictionary bank's memory read data (``rd_out[241]``) into the top's return register, timed by
-  the memory's typical-only view with the slow corner's cells around it, so its margin is an
-  estimate that a real memory's slow view may not leave.
+- The flow meets the clock on each level's own extraction after the ECO stage (route-6: engine
+  +9.0 ps, top +0.07 ps), but flat timing of route-6 misses it by 3.9 ps at SS on 18 write-data
+  registers behind ``axi_wr_wready``, and the top's worst flow path, the loader's write data into a
+  bank's context memory, is timed by the memory's typical-only view, so its margin is an estimate
+  that a real memory's slow view may not leave. Route-5, on the RTL before the register-block
+  mends, had met the clock by 6.0 ps at the top and in flat timing, and sign-off's own figures
+  there were +3.0 ps setup at SS and +4.2 ps hold at FF (signoff-12). The top's repair settings
+  that brought route-6 from -156 ps to +0.07 ps are described in ``runs/route-6.rst``.
 - Sign-off's routing check before version 1.6d found rule markers in route-5's top that the
   router and its own checker do not (257 on the first nine strips in signoff-9), and its rule
   engine, OpenROAD's ``drt::check_drc``, was seen to move its verdicts with the gcell grid
@@ -1331,11 +1333,12 @@ not yet fixed. Each stays listed until a run shows it closed.
   fans out to about 250 registers, met the clock only after the ECO stage.
 - Six top inputs are never read (``desc_data[127:123]``, reserved, and ``axi_rd_rlast``), and the
   layout tool counts them as unconstrained endpoints.
-- ``make ir-split`` puts the engine at 0.64% on VDD and 0.57% on VSS (route-5), over its 0.5% share.
-  The top is at 1.39% and 1.46%, and the sums at 2.03% and 2.04% are within 2.5%. The estimate uses
-  the timer's own activity at the slow corner (217 mW for an engine). Sign-off's own drop check,
-  with the workload's power at the typical corner (145 mW), reads 0.24% and 0.21% on route-4's
-  engine (signoff-4).
+- Sign-off's drop check of the top, with each engine drawing its own whole run's 145.6 mW, reads
+  6.59% on VDD and 7.23% on VSS against the top's 2% share, at the four engine instances (route-5's
+  layout, whose supply grid route-6 keeps). ``make ir-split``, which feeds each engine over its own
+  supply pins at 215 mW and each bump over a 16 um pad, reads the top at 1.33% and 1.49% (route-6),
+  and the engine at 0.61% and 0.62%, over its 0.5% share; the sums are 1.94% and 2.10%. The cause
+  of the difference between the two top figures is not known.
 - The split does not count the drop along the engine's M6 supply pins between the top's M7
   straps. Fed only where those straps land, every 20 um, the engine dropped 2.37% and 2.65% in
   place of 1.59% and 1.90% on the earlier grid. This has not been measured on the present grids.

@@ -12,11 +12,15 @@ sdc = ["constraints/zdec_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/zdec_top.shift.sdc"]
 
+# Each engine instance draws the power_mw of the engine's own whole sign-off run on the
+# same layout (145.39 mW, signoff-14), so that the top's drop carries the current of all four
+# partitions.
 # The SoC's bumps feed the top's M9 straps. Each rail has a bump every 60 um in x and y,
 # on a strap of its own net, and each VSS bump sits 30 um north of a VDD bump. The lists are
 # that grid written out: VDD at x = 27.36 + 60 i, y = 30 + 60 j, and VSS at x - 3.2, y + 30, on
 # M9 straps whose pitch counts from the core's corner, so the grid does not move with the die.
 [power]
+macro_mw.zdec_engine = 145.39
 sources.VDD = [
     ["M9", 27.36, 30.00], ["M9", 87.36, 30.00], ["M9", 147.36, 30.00], ["M9", 207.36, 30.00], ["M9", 267.36, 30.00],
     ["M9", 327.36, 30.00], ["M9", 387.36, 30.00], ["M9", 447.36, 30.00], ["M9", 507.36, 30.00], ["M9", 567.36, 30.00],
