@@ -1312,8 +1312,10 @@ not yet fixed. Each stays listed until a run shows it closed.
   gate simulation then passes from three random starts and from all ones at both levels (route-4,
   signoff-4).
 - The flow meets the clock on each level's own extraction after the ECO stage (route-6: engine
-  +9.0 ps, top +0.07 ps), but flat timing of route-6 misses it by 3.9 ps at SS on 18 write-data
-  registers behind ``axi_wr_wready``, and the top's worst flow path, the loader's write data into a
+  +9.0 ps, top +0.07 ps), but flat timing of route-6 misses it by 3.9 ps and sign-off's timing of
+  the top by 5.8 ps at SS (signoff-15), on write-data registers behind ``axi_wr_wready``, which
+  are clocked about 120 ps ahead of the mean arrival that the port budget counts from. The top's
+  worst flow path, the loader's write data into a
   bank's context memory, is timed by the memory's typical-only view, so its margin is an estimate
   that a real memory's slow view may not leave. Route-5, on the RTL before the register-block
   mends, had met the clock by 6.0 ps at the top and in flat timing, and sign-off's own figures

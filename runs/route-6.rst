@@ -1,5 +1,5 @@
 route-6: the register-block mends, scan_en timed in shift, and the top's repair settings
-======================================================================================
+========================================================================================
 
 ``make all THREADS=8`` in the working tree of commit 5c3e632 (RTL of 9b99767). Changes since
 route-5:

@@ -352,9 +352,20 @@ are estimates unless marked extracted.
      - 0 (125 of 621 windows)
      - 97,615
      - 16,889 (cells)
+   * - signoff-15
+     - zdec_top
+     - 9b99767 (route-6's layout)
+     - sign-off's function, levels, timing and drop checks in groups (--only)
+     - -5.8 (sign-off)
+     - -0.04
+     - +8.5
+     - -
+     - -
+     - 82,165
+     - -
 
 The records are in this folder: ``place-2.rst``, ``place-3.rst``, ``route-1.rst``, ``signoff-1.rst``,
 ``equiv-1.rst``, ``route-2.rst``, ``route-3.rst``, ``signoff-2.rst``, ``route-4.rst``, ``signoff-3.rst``, ``signoff-4.rst``, ``route-5.rst``, ``signoff-5.rst``,
 ``signoff-6.rst``, ``signoff-7.rst``, ``signoff-8.rst``, ``signoff-9.rst``, ``signoff-10.rst``,
 ``routing-rules-1.rst``, ``signoff-11.rst``, ``signoff-12.rst``, ``drc-review-1.rst``, ``signoff-13.rst``,
-``route-6.rst``, ``signoff-14.rst``.
+``route-6.rst``, ``signoff-14.rst``, ``signoff-15.rst``.

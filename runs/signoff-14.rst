@@ -1,5 +1,5 @@
 signoff-14: the engine's whole sign-off run on route-6
-=====================================================
+======================================================
 
 ``signoff run signoff/zdec_engine.toml -j 12 --record`` on route-6's engine (``route-6.rst``),
 sign-off version 1.6d, started at 11:53 on 2026-12-26. Beside it ran the top's function checks
