@@ -23,8 +23,9 @@ group gives a verdict: the lines below are the checks' own. The configuration is
      - levels passes: signoff-14 judged the same GDS and RTL
    * - ``--only timing -j 6``
      - 13:48
-     - slack fails at func/SS (listed); electrical 13 of 13, parasitics 3 of 3, corners 11 of
-       11 pass; exceptions, constrained, clocks and sdc had not ended at 15:45, after two hours
+     - slack fails at func/SS (listed after this run began, so the run printed FAIL); electrical
+       13 of 13, parasitics 3 of 3, corners 11 of 11, clocks 16 of 16, exceptions 3 of 3,
+       constrained 19 of 19 and sdc 21 of 21 pass; 7,129 s
    * - ``--only size,structure,equiv,rtl,gatesim,crossings -j 6``
      - 15:15
      - all pass: size, structure 7 of 7, equiv 6 of 6, rtl 6 of 6, gatesim 24 of 24, crossings
@@ -71,7 +72,4 @@ Not run on route-6
 ------------------
 
 The top's placement, grid, macros, power (other than as the drop check's input), routing, drc and
-lvs checks, and goals and record. Their last
-results are those of signoff-12 on route-5.
-The timing group's exceptions, constrained, clocks and sdc checks were still running at this
-record (their audit of shift/SS had taken 25 minutes); they last passed on route-5 (signoff-12).
+lvs checks, and goals and record. Their last results are those of signoff-12 on route-5.
