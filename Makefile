@@ -268,6 +268,23 @@ ir-split: $(ENGINE)/6_final.odb $(TOP)/$(TOP_LAST).odb
 	$(call run_layout,$(TOP_ENV) IR_STAGE=$(TOP_LAST) ENGINE_IR_REPORT=$(ENGINE)/ir_split.rpt IR_SOURCES=signoff/zdec_top.toml,flow/ir_split.tcl,$(TOP)/ir_split.log)
 	python3 flow/check_ir.py --engine $(ENGINE)/ir_split.rpt --top $(TOP)/ir_split.rpt --out $(BUILD)/ir_split.txt
 
+# The top's drop at sign-off's conditions but for the engines' load: the typical corner's
+# 0.7 V, each bump a single point, and each engine at the power that the top's sign-off
+# configuration gives it, spread by the analysis over the engine's own supply pins.
+.PHONY: ir-points
+ENGINE_SIGNOFF_MW = $(shell sed -n 's/^macro_mw\.zdec_engine *= *//p' signoff/zdec_top.toml)
+ir-points: $(TOP)/$(TOP_LAST).odb
+	$(call run_layout,$(TOP_ENV) IR_STAGE=$(TOP_LAST) IR_STEM=ir_points IR_SUPPLY=0.7 IR_PAD=0 \
+	    ENGINE_MW=$(ENGINE_SIGNOFF_MW) IR_SOURCES=signoff/zdec_top.toml,flow/ir_split.tcl,$(TOP)/ir_points.log)
+	python3 flow/check_ir.py --top $(TOP)/ir_points.rpt --name ir-points --out $(BUILD)/ir_points.txt
+
+# The engine's unconstrained endpoints on its final database, counted under the committed
+# constraints and after each step of the flow's free_scan_enable.
+.PHONY: unconstrained-probe
+unconstrained-probe: $(ENGINE)/6_final.odb
+	$(call run_layout,$(ENGINE_ENV),flow/unconstrained_probe.tcl,$(ENGINE)/unconstrained_probe.log)
+	cat $(ENGINE)/unconstrained_probe.rpt
+
 # FLAT TIMING
 # Both levels' routed netlists and parasitics are timed as one design under the top's
 # constraints, in one session for each corner and mode. FLAT_TOP=5_cts times the top's
@@ -312,7 +329,7 @@ signoff:
 	    tail -1 $(SIGNOFF_OUT).$$level.log; \
 	    tail -1 $(SIGNOFF_OUT).$$level.log | grep -q "^SIGNOFF PASS" || failed=1; \
 	done; \
-	for check in check-floorplan scan-shift scan-shift-negative flat-timing ir-split; do \
+	for check in check-floorplan scan-shift scan-shift-negative flat-timing ir-split ir-points; do \
 	    $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; failed=1; }; \
 	done; \
 	python3 scripts/vt_share.py $(ENGINE)/6_final.v $(TOP)/6_final.v || failed=1; \

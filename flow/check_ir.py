@@ -53,22 +53,24 @@ def read_report(path):
 
 def main():
     parser = argparse.ArgumentParser(description="static IR drop of the engine and the top, added rail by rail")
-    parser.add_argument("--engine", required=True, help="analysis report of the engine")
+    parser.add_argument("--engine", help="analysis report of the engine; without it only the top's share is judged")
     parser.add_argument("--top", required=True, help="analysis report of the top")
     parser.add_argument("--engine-limit", type=float, default=ENGINE_LIMIT)
     parser.add_argument("--top-limit", type=float, default=TOP_LIMIT)
     parser.add_argument("--total-limit", type=float, default=TOTAL_LIMIT)
     parser.add_argument("--out", help="also write the table to this file")
+    parser.add_argument("--name", default="ir-split", help="name of the check on its verdict line")
     args = parser.parse_args()
 
-    engine, faults = read_report(args.engine)
+    engine, faults = read_report(args.engine) if args.engine else ({}, [])
     top, top_faults = read_report(args.top)
     faults += top_faults
+    levels = (("engine", engine), ("top", top)) if args.engine else (("top", top),)
 
     # Both levels must have been analysed at one supply, taken from VDD's report.
-    supplies = {level: rails.get("VDD", {}).get("Supply voltage") for level, rails in (("engine", engine), ("top", top))}
+    supplies = {level: rails.get("VDD", {}).get("Supply voltage") for level, rails in levels}
     if None not in supplies.values():
-        if abs(supplies["engine"] - supplies["top"]) > 1e-6:
+        if len(set(supplies.values())) > 1 and abs(supplies["engine"] - supplies["top"]) > 1e-6:
             faults.append(f"supplies differ: engine {supplies['engine']} V, top {supplies['top']} V")
         elif supplies["top"] <= 0:
             faults.append(f"supply of {supplies['top']} V")
@@ -78,12 +80,12 @@ def main():
     over = []
     for rail in RAILS:
         try:
-            engine_pct = 100 * engine[rail]["Worstcase IR drop"] / supply
             top_pct = 100 * top[rail]["Worstcase IR drop"] / supply
+            engine_pct = 100 * engine[rail]["Worstcase IR drop"] / supply if args.engine else None
         except (KeyError, TypeError, ZeroDivisionError):
             lines.append(f"{rail:<6}{'-':>10}{'-':>10}{'-':>10}  missing")
             continue
-        total_pct = engine_pct + top_pct
+        total_pct = engine_pct + top_pct if args.engine else None
         misses = [
             f"{name} {value:.2f} % > {limit} %"
             for name, value, limit in (
@@ -91,16 +93,22 @@ def main():
                 ("top", top_pct, args.top_limit),
                 ("sum", total_pct, args.total_limit),
             )
-            if value > limit
+            if value is not None and value > limit
         ]
         over += [f"{rail} {miss}" for miss in misses]
-        lines.append(f"{rail:<6}{engine_pct:>10.2f}{top_pct:>10.2f}{total_pct:>10.2f}  {'over' if misses else 'pass'}")
-    lines.append(f"limits: engine {args.engine_limit} %, top {args.top_limit} %, sum {args.total_limit} % of {supply if supply else '-'} V")
+        cells = [f"{value:>10.2f}" if value is not None else f"{'-':>10}" for value in (engine_pct, top_pct, total_pct)]
+        lines.append(f"{rail:<6}{''.join(cells)}  {'over' if misses else 'pass'}")
+    if args.engine:
+        lines.append(f"limits: engine {args.engine_limit} %, top {args.top_limit} %, sum {args.total_limit} % of {supply if supply else '-'} V")
+    else:
+        lines.append(f"limit: top {args.top_limit} % of {supply if supply else '-'} V (the engines' own drop not judged)")
+    if top.get("VDD", {}).get("Total power") is not None and not args.engine:
+        lines.append(f"power: top with engines {1000 * top['VDD']['Total power']:.1f} mW")
     if engine.get("VDD", {}).get("Total power") is not None and top.get("VDD", {}).get("Total power") is not None:
         lines.append(f"power: engine {1000 * engine['VDD']['Total power']:.1f} mW, top with engines {1000 * top['VDD']['Total power']:.1f} mW")
 
     lines += faults + over
-    lines.append("ir-split: " + ("FAIL" if faults or over else "pass"))
+    lines.append(f"{args.name}: " + ("FAIL" if faults or over else "pass"))
     text = "\n".join(lines) + "\n"
     sys.stdout.write(text)
     if args.out:

@@ -13,7 +13,12 @@ set_layer_rc -layer M8 -resistance 0.01
 set_layer_rc -layer M9 -resistance 0.01
 
 # SUPPLY
+# The slow corner's supply by default. IR_SUPPLY gives another, such as the typical
+# corner's 0.7 V at which sign-off analyses the drop.
 set supply 0.63
+if {[info exists ::env(IR_SUPPLY)]} {
+    set supply $::env(IR_SUPPLY)
+}
 set_pdnsim_net_voltage -net VDD -voltage $supply
 
 # CURRENTS
@@ -28,8 +33,10 @@ set macro_watts {
 }
 
 # At the top each engine draws, at its own supply pins, the total that its own run of this
-# script reported.
-if {[info exists ::env(ENGINE_IR_REPORT)]} {
+# script reported, or ENGINE_MW where that is given, such as the engine's sign-off power.
+if {[info exists ::env(ENGINE_MW)]} {
+    dict set macro_watts zdec_engine [expr {$::env(ENGINE_MW) / 1000.0}]
+} elseif {[info exists ::env(ENGINE_IR_REPORT)]} {
     set channel [open $::env(ENGINE_IR_REPORT)]
     set engine_report [read $channel]
     close $channel
@@ -50,9 +57,13 @@ foreach inst [$block getInsts] {
 # SOURCES
 # The engine is fed over its own M6 supply pins, as the top feeds it. The top is fed at
 # the bumps that sign-off's configuration lists, each on an M9 strap of its own net, and
-# a bump feeds its strap over a 16 um pad. Sign-off takes each bump as a single point,
-# which reads about 1% of the supply worse on this mesh.
+# a bump feeds its strap over a 16 um pad. Sign-off takes each bump as a single point:
+# IR_PAD=0 does the same.
 set pad 16.0
+if {[info exists ::env(IR_PAD)]} {
+    set pad $::env(IR_PAD)
+}
+set stem [expr {[info exists ::env(IR_STEM)] ? $::env(IR_STEM) : "ir_split"}]
 
 proc bump_points {file net} {
     set channel [open $file]
@@ -96,7 +107,7 @@ set volts [dict create VDD $supply VSS 0.0]
 if {[info exists ::env(IR_SOURCES)]} {
     foreach net {VDD VSS} {
         set points [bump_points $::env(IR_SOURCES) $net]
-        set channel [open $results/ir_split_$net.vsrc w]
+        set channel [open $results/${stem}_$net.vsrc w]
         foreach point $points {
             lassign $point layer x y
             if {![strap_under $net $layer $x $y]} {
@@ -110,12 +121,12 @@ if {[info exists ::env(IR_SOURCES)]} {
 }
 
 # ANALYSIS
-set report $results/ir_split.rpt
+set report $results/$stem.rpt
 file delete $report
 foreach net {VDD VSS} {
     set command [list analyze_power_grid -net $net]
     if {[info exists ::env(IR_SOURCES)]} {
-        lappend command -vsrc $results/ir_split_$net.vsrc
+        lappend command -vsrc $results/${stem}_$net.vsrc
     }
     tee -file $report -append $command
 }
