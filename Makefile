@@ -278,12 +278,13 @@ ir-points: $(TOP)/$(TOP_LAST).odb
 	    ENGINE_MW=$(ENGINE_SIGNOFF_MW) IR_SOURCES=signoff/zdec_top.toml,flow/ir_split.tcl,$(TOP)/ir_points.log)
 	python3 flow/check_ir.py --top $(TOP)/ir_points.rpt --name ir-points --out $(BUILD)/ir_points.txt
 
-# The engine's unconstrained endpoints on its final database, counted under the committed
+# Each level's unconstrained endpoints on its final database, counted under the committed
 # constraints and after each step of the flow's free_scan_enable.
 .PHONY: unconstrained-probe
-unconstrained-probe: $(ENGINE)/6_final.odb
+unconstrained-probe: $(ENGINE)/6_final.odb $(TOP)/6_final.odb
 	$(call run_layout,$(ENGINE_ENV),flow/unconstrained_probe.tcl,$(ENGINE)/unconstrained_probe.log)
-	cat $(ENGINE)/unconstrained_probe.rpt
+	$(call run_layout,$(TOP_ENV),flow/unconstrained_probe.tcl,$(TOP)/unconstrained_probe.log)
+	for level in $(ENGINE) $(TOP); do echo "$$level:"; cat $$level/unconstrained_probe.rpt; done
 
 # FLAT TIMING
 # Both levels' routed netlists and parasitics are timed as one design under the top's
