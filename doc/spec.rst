@@ -1191,6 +1191,14 @@ above for the macros:
 It fails where a level's worst drop exceeds its share or the two added exceed 2.5% on either rail,
 and where a report is missing or cannot be read.
 
+``make ir-points`` analyses the top alone at the conditions of sign-off's drop check: the typical
+corner's 0.7 V, each bump a single point, and each engine drawing the power that
+``signoff/zdec_top.toml`` gives it. It differs from sign-off's check in two ways: the cells draw the
+timer's estimate, and the analysis spreads each engine's load over the vias that join the engine's
+M6 supply pins to the top's M7 straps, where sign-off loads it at the middle of each pin (Known
+weaknesses). It fails where the top's worst drop exceeds 2.0% on either rail, and where a report is
+missing or cannot be read.
+
 Partition budgets
 -----------------
 
