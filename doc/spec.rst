@@ -1321,7 +1321,7 @@ not yet fixed. Each stays listed until a run shows it closed.
   signoff-4).
 - The flow meets the clock on each level's own extraction after the ECO stage (route-6: engine
   +9.0 ps, top +0.07 ps), but flat timing of route-6 misses it by 3.9 ps and sign-off's timing of
-  the top by 5.8 ps at SS (signoff-15), on write-data registers behind ``axi_wr_wready``, which
+  the top by 5.8 ps at SS (signoff-15 and signoff-16), on write-data registers behind ``axi_wr_wready``, which
   are clocked about 120 ps ahead of the mean arrival that the port budget counts from. The top's
   worst flow path, the loader's write data into a
   bank's context memory, is timed by the memory's typical-only view, so its margin is an estimate
@@ -1342,13 +1342,22 @@ not yet fixed. Each stays listed until a run shows it closed.
   mean still gives up that much of its budget. The write master's ``axi_wr_wready`` enable, which
   fans out to about 250 registers, met the clock only after the ECO stage.
 - Six top inputs are never read (``desc_data[127:123]``, reserved, and ``axi_rd_rlast``), and the
-  layout tool counts them as unconstrained endpoints.
-- Sign-off's drop check of the top, with each engine drawing its own whole run's 145.6 mW, reads
-  6.59% on VDD and 7.23% on VSS against the top's 2% share, at the four engine instances (route-5's
-  layout, whose supply grid route-6 keeps). ``make ir-split``, which feeds each engine over its own
-  supply pins at 215 mW and each bump over a 16 um pad, reads the top at 1.33% and 1.49% (route-6),
-  and the engine at 0.61% and 0.62%, over its 0.5% share; the sums are 1.94% and 2.10%. The cause
-  of the difference between the two top figures is not known.
+  layout tool counts them as unconstrained endpoints. It counts the engine's 21 unread inputs too,
+  but only once the flow has set its maximum delay from ``scan_en`` (``make unconstrained-probe``:
+  0 under the committed constraints, 21 after that step).
+- Sign-off's drop check of the top, with each engine drawing its own whole run's 145.39 mW, reads
+  6.58% on VDD and 7.22% on VSS against the top's 2% share, at the four engine instances
+  (signoff-16). Its current files show where the figure comes from: each engine's 207.7 mA enters
+  all 42 of the engine's M6 pins of the rail at the engine's centre line (x = 137.05 um for
+  ``u_engine0``), and reaches the top's mesh through the M7 straps 7 and 13 um either side of that
+  line. The engine's cells draw over its whole area, and its own sign-off feeds each pin over its
+  whole length, so the figure is the command's model of a hardened block rather than the grid's
+  drop. With each engine's load spread over the vias between its pins and the top's straps, at
+  sign-off's 0.7 V, point bumps and engine power, the top reads 1.67% and 2.01% (``make
+  ir-points``, route-6): VSS is over its share by 0.01%.
+  ``make ir-split``, which feeds each engine over its own supply pins at 215 mW and each bump over
+  a 16 um pad at 0.63 V, reads the top at 1.33% and 1.49%, and the engine at 0.61% and 0.62%,
+  over its 0.5% share; the sums are 1.94% and 2.10%.
 - The split does not count the drop along the engine's M6 supply pins between the top's M7
   straps. Fed only where those straps land, every 20 um, the engine dropped 2.37% and 2.65% in
   place of 1.59% and 1.90% on the earlier grid. This has not been measured on the present grids.
