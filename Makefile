@@ -41,8 +41,8 @@ endef
 SYNTH_FILES = tools/synth.tcl flow/settings.mk tools/tools.mk
 # A level's own scripts: its clock-tree and routing settings belong to those stages, the rest to
 # the floorplan.
-level_files = $(if $(filter cts route,$(2)),$(wildcard flow/$(1)/$(2).tcl),$(filter-out %/cts.tcl %/route.tcl,$(wildcard flow/$(1)/*.tcl)))
-# The ECO stage's hook belongs to that stage alone.
+level_files = $(if $(filter cts route eco,$(2)),$(wildcard flow/$(1)/$(2).tcl),$(filter-out %/cts.tcl %/route.tcl %/eco.tcl,$(wildcard flow/$(1)/*.tcl)))
+# The ECO stage's hook and settings belong to that stage alone.
 LAYOUT_FILES = flow/setup.tcl $(filter-out %/eco.tcl,$(wildcard tools/hooks/*.tcl))
 ECO_FILES = flow/eco.tcl $(wildcard tools/hooks/eco.tcl)
 CELL_LAYOUTS = $(foreach flavour,$(FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
@@ -106,7 +106,7 @@ $(ENGINE)/6_route.odb: $(ENGINE)/6_route.key | $(ENGINE)/5_cts.odb
 	$(call run_layout,$(ENGINE_CLOCKED_ENV),flow/route.tcl,$(ENGINE)/6_route.log)
 
 # The last misses are repaired on the routed database.
-$(ENGINE)/6_eco.key: FORCE $(ENGINE)/6_route.key $(ECO_FILES)
+$(ENGINE)/6_eco.key: FORCE $(ENGINE)/6_route.key $(ECO_FILES) $(call level_files,engine,eco)
 	$(content_key)
 
 $(ENGINE)/6_eco.odb: $(ENGINE)/6_eco.key | $(ENGINE)/6_route.odb
@@ -169,7 +169,7 @@ $(TOP)/6_route.odb: $(TOP)/6_route.key | $(TOP)/5_cts.odb
 	$(call run_layout,$(TOP_CLOCKED_ENV),flow/route.tcl,$(TOP)/6_route.log)
 
 # The last misses are repaired on the routed database.
-$(TOP)/6_eco.key: FORCE $(TOP)/6_route.key $(ECO_FILES)
+$(TOP)/6_eco.key: FORCE $(TOP)/6_route.key $(ECO_FILES) $(call level_files,top,eco)
 	$(content_key)
 
 $(TOP)/6_eco.odb: $(TOP)/6_eco.key | $(TOP)/6_route.odb
