@@ -37,6 +37,14 @@ close $checks
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $results/6_final.spef
 read_spef $results/6_final.spef
+# The port budgets count from the register nearest the mean clock arrival, which is chosen
+# when the constraints are read. Read on placement estimates, they chose on route-7's top a
+# register whose extracted clock came 17 ps after that of the register sign-off chose, and
+# the report's worst input path read -15.5 ps. They are read again on the extracted wires,
+# as sign-off reads them.
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+free_scan_enable
 
 # REPORTS
 report_worst_slack -max > $results/6_final_slack.rpt

@@ -10,3 +10,17 @@
 set hold_trim_target 30.0                 ;# ps
 set ::eco_setup_margin 15.0               ;# ps
 set ::eco_hold_args {-setup_margin 15.0}
+
+# OUTPUT BUDGETS
+# The flow's timing credits an output path with the clock path that its register shares
+# with the reference register of the port budget: 95 ps for axi_wr_awaddr[38], whose register
+# shares all but the last two tree levels with it. Flat timing picks its reference register
+# among both levels' registers and credits 27 ps there, and sign-off's top timing picks its
+# own. With that credit alone the ECO stage left axi_wr_awaddr[38] at +48.5 ps on the flow's
+# extraction and -12.8 ps in flat timing. The ECO stage therefore counts the core clock's
+# output budgets 60 ps longer than the constraints do (375 ps for AXI, 290 ps for the
+# descriptor and completion ports); the constraints themselves are unchanged.
+set output_reserve 60.0                   ;# ps
+set outside [at_mean_arrival clk]
+set_output_delay {*}$outside -max [expr {375 + $output_reserve}] [get_ports axi_* -filter "direction == output"]
+set_output_delay {*}$outside -max [expr {290 + $output_reserve}] [get_ports {desc_ready cpl_valid cpl_data*}]
