@@ -1283,8 +1283,8 @@ called for it:
 After the freeze the register block alone changed, at 9b99767: a load command that waits for room
 in the descriptor queue is dropped when its request falls (``reg_rst_n``), and STATUS[15:8] also
 shows load commands that the queue has accepted and the dispatcher has not started. Both levels
-were laid out again on it (route-6). The checks that ran on this RTL are listed in the README with
-their runs.
+were laid out again on it (route-6, and route-7 with a changed ECO stage). The checks that ran
+on this RTL are listed in the README with their runs.
 
 Known weaknesses
 ----------------
@@ -1319,16 +1319,11 @@ not yet fixed. Each stays listed until a run shows it closed.
   decoder behaviour. The testbench now judges neither until the power-on reset has acted, and the
   gate simulation then passes from three random starts and from all ones at both levels (route-4,
   signoff-4).
-- The flow meets the clock on each level's own extraction after the ECO stage (route-6: engine
-  +9.0 ps, top +0.07 ps), but flat timing of route-6 misses it by 3.9 ps and sign-off's timing of
-  the top by 5.8 ps at SS (signoff-15 and signoff-16), on write-data registers behind ``axi_wr_wready``, which
-  are clocked about 120 ps ahead of the mean arrival that the port budget counts from. The top's
-  worst flow path, the loader's write data into a
-  bank's context memory, is timed by the memory's typical-only view, so its margin is an estimate
-  that a real memory's slow view may not leave. Route-5, on the RTL before the register-block
-  mends, had met the clock by 6.0 ps at the top and in flat timing, and sign-off's own figures
-  there were +3.0 ps setup at SS and +4.2 ps hold at FF (signoff-12). The top's repair settings
-  that brought route-6 from -156 ps to +0.07 ps are described in ``runs/route-6.rst``.
+- The top's worst flow path after the ECO stage, the write-data enable behind ``axi_wr_wready``
+  into ``u_axi_wr.w_skid_valid``, meets by 4.2 ps on the top's own extraction (route-7). The
+  loader's write data into a bank's context memory, near the worst before the ECO stage, is timed
+  by the memory's typical-only view, so its margin is an estimate that a real memory's slow view
+  may not leave.
 - Sign-off's routing check before version 1.6d found rule markers in route-5's top that the
   router and its own checker do not (257 on the first nine strips in signoff-9), and its rule
   engine, OpenROAD's ``drt::check_drc``, was seen to move its verdicts with the gcell grid
@@ -1337,10 +1332,17 @@ not yet fixed. Each stays listed until a run shows it closed.
   same place, and passed. Three of the markers studied by hand needed other nets' shapes and were
   not settled; the check's verdict is what stands.
 - The top's clock tree reaches its registers 650 to 780 ps after the clock port at SS, because the
-  registers are balanced against the engines' internal insertion. With 5% derating, launch and
-  capture differ by about 100 ps on every port path, so a port register clocked at the tree's
-  mean still gives up that much of its budget. The write master's ``axi_wr_wready`` enable, which
-  fans out to about 250 registers, met the clock only after the ECO stage.
+  registers are balanced against the engines' internal insertion. A port budget counts from the
+  register nearest the mean arrival, with no credit for the clock path that it shares with the
+  port's own register, so the 5% derates take about 90 ps of setup at SS and 70 ps of hold at FF
+  from every input path. An input path therefore needs about 90 ps of data delay at FF and at
+  most about 300 ps at SS, and hold repair that pads it spends twice as much setup. The layout
+  flow takes back, on extracted wires, hold padding on paths short of setup (route-7: 555 hold
+  buffers out of the top), and its ECO stage counts the top's output budgets 60 ps longer than
+  the constraints, since its own timing credits an output path with the clock path that the
+  port's register shares with the reference register (95 ps on ``axi_wr_awaddr[38]``), which
+  flat timing and sign-off, with other reference registers, may not. Sign-off's setup margin on
+  ``axi_wr_wready`` stays a few picoseconds.
 - Six top inputs are never read (``desc_data[127:123]``, reserved, and ``axi_rd_rlast``), and the
   layout tool counts them as unconstrained endpoints. It counts the engine's 21 unread inputs too,
   but only once the flow has set its maximum delay from ``scan_en`` (``make unconstrained-probe``:
@@ -1354,10 +1356,10 @@ not yet fixed. Each stays listed until a run shows it closed.
   whole length, so the figure is the command's model of a hardened block rather than the grid's
   drop. With each engine's load spread over the vias between its pins and the top's straps, at
   sign-off's 0.7 V, point bumps and engine power, the top reads 1.67% and 2.01% (``make
-  ir-points``, route-6): VSS is over its share by 0.01%.
+  ir-points``, route-7): VSS is over its share by 0.01%.
   ``make ir-split``, which feeds each engine over its own supply pins at 215 mW and each bump over
-  a 16 um pad at 0.63 V, reads the top at 1.33% and 1.49%, and the engine at 0.61% and 0.62%,
-  over its 0.5% share; the sums are 1.94% and 2.10%.
+  a 16 um pad at 0.63 V, reads the top at 1.30% and 1.48%, and the engine at 0.61% and 0.62%,
+  over its 0.5% share; the sums are 1.92% and 2.10% (route-7).
 - The split does not count the drop along the engine's M6 supply pins between the top's M7
   straps. Fed only where those straps land, every 20 um, the engine dropped 2.37% and 2.65% in
   place of 1.59% and 1.90% on the earlier grid. This has not been measured on the present grids.

@@ -374,9 +374,20 @@ are estimates unless marked extracted.
      - 0 (1,012 of 5,056 windows); routing rules 0
      - 82,145
      - 23,596
+   * - route-7
+     - zdec_top
+     - 9b99767 (flow of 6714167; engine as route-6)
+     - ECO on the routed design with hold padding taken back, extracted, GDS and views
+     - +4.2 (constraints read after extraction; before the ECO -39.2)
+     - 0 (before the ECO -3.8)
+     - +7.4
+     - 1,236 at global route, cleared by the detailed router
+     - 0
+     - 82,165
+     - 312,030 (design)
 
 The records are in this folder: ``place-2.rst``, ``place-3.rst``, ``route-1.rst``, ``signoff-1.rst``,
 ``equiv-1.rst``, ``route-2.rst``, ``route-3.rst``, ``signoff-2.rst``, ``route-4.rst``, ``signoff-3.rst``, ``signoff-4.rst``, ``route-5.rst``, ``signoff-5.rst``,
 ``signoff-6.rst``, ``signoff-7.rst``, ``signoff-8.rst``, ``signoff-9.rst``, ``signoff-10.rst``,
 ``routing-rules-1.rst``, ``signoff-11.rst``, ``signoff-12.rst``, ``drc-review-1.rst``, ``signoff-13.rst``,
-``route-6.rst``, ``signoff-14.rst``, ``signoff-15.rst``, ``signoff-16.rst``.
+``route-6.rst``, ``signoff-14.rst``, ``signoff-15.rst``, ``signoff-16.rst``, ``route-7.rst``.
