@@ -178,5 +178,5 @@ In func/SS the next worst are ``rst_n`` into its synchronizer (+4.9 ps) and furt
 build/signoff_layout``, started beside it: lvs passes 7 of 7 (2,236 s). Its drc and routing
 checks had not ended when this record was written; they are open for route-7's top.
 
-Not run on route-7: a whole sign-off run of either level. The engine's layout is route-6's, whose
-whole run passed (``signoff-14.rst``).
+The engine's whole sign-off run on route-7 passes (``signoff-17.rst``). Not run on route-7: a
+whole sign-off run of the top.
