@@ -175,8 +175,9 @@ In func/SS the next worst are ``rst_n`` into its synchronizer (+4.9 ps) and furt
 ``u_axi_wr.g_engine[2].u_pack.word_data[242]`` (clock 796 ps late at SS).
 
 ``signoff run signoff/zdec_top.toml --only drc,lvs,routing -D build=build -j 8 --out
-build/signoff_layout``, started beside it: lvs passes 7 of 7 (2,236 s). Its drc and routing
-checks had not ended when this record was written; they are open for route-7's top.
+build/signoff_layout``, started beside it: lvs passes 7 of 7 (2,236 s) and routing 6 of 6
+(7,532 s). Its drc check had not ended when this record was written; it is open for route-7's
+top.
 
 The engine's whole sign-off run on route-7 passes (``signoff-17.rst``). Not run on route-7: a
 whole sign-off run of the top.
