@@ -118,7 +118,11 @@ $(ENGINE)/6_final.key: FORCE $(ENGINE)/6_eco.key flow/final.tcl constraints/zdec
 $(ENGINE)/6_final.odb: $(ENGINE)/6_final.key | $(ENGINE)/6_eco.odb
 	$(call run_layout,$(ENGINE_CLOCKED_ENV),flow/final.tcl,$(ENGINE)/6_final.log)
 
-$(ENGINE)/6_final.gds: $(ENGINE)/6_final.odb flow/gds.py
+# The GDS merge writes the time of writing into the file, so it runs only on new content.
+$(ENGINE)/gds.key: FORCE $(ENGINE)/6_final.key flow/gds.py
+	$(content_key)
+
+$(ENGINE)/6_final.gds: $(ENGINE)/gds.key | $(ENGINE)/6_final.odb
 	GDS_BLACK_BOXES="$(ENGINE_MACROS)" $(call run_gds,$(ENGINE)/6_final.def,$(ENGINE_LEFS),$(CELL_LAYOUTS),$@,$(ENGINE)/gds.log)
 
 # Each corner's view is written in a session of its own, from the routed design.
@@ -182,7 +186,10 @@ $(TOP)/6_final.odb: $(TOP)/6_final.key | $(TOP)/6_eco.odb
 	$(call run_layout,$(TOP_CLOCKED_ENV),flow/final.tcl,$(TOP)/6_final.log)
 
 # The engine's routed GDS goes into the top's.
-$(TOP)/6_final.gds: $(TOP)/6_final.odb $(ENGINE)/6_final.gds flow/gds.py
+$(TOP)/gds.key: FORCE $(TOP)/6_final.key $(ENGINE)/gds.key flow/gds.py
+	$(content_key)
+
+$(TOP)/6_final.gds: $(TOP)/gds.key | $(TOP)/6_final.odb $(ENGINE)/6_final.gds
 	GDS_BLACK_BOXES="$(ENGINE_MACROS) $(TOP_MACROS)" $(call run_gds,$(TOP)/6_final.def,$(TOP_LEFS),$(CELL_LAYOUTS) $(ENGINE)/6_final.gds,$@,$(TOP)/gds.log)
 
 $(TOP)/abstract.key: FORCE $(TOP)/6_final.key flow/abstract.tcl
