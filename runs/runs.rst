@@ -396,9 +396,21 @@ are estimates unless marked extracted.
      - 0
      - 97,615
      - 16,889
+   * - signoff-18
+     - zdec_top
+     - 9b99767 (route-7's layout)
+     - whole sign-off run, 5 h 19 min: SIGNOFF FAIL (levels: the engine's GDS written again after
+       signoff-17); ir and goals open
+     - +3.8 (sign-off, func SS)
+     - 0
+     - +8.5 (FF)
+     - -
+     - 0 (1,012 of 5,056 windows); routing rules 0
+     - 82,145
+     - 23,524
 
 The records are in this folder: ``place-2.rst``, ``place-3.rst``, ``route-1.rst``, ``signoff-1.rst``,
 ``equiv-1.rst``, ``route-2.rst``, ``route-3.rst``, ``signoff-2.rst``, ``route-4.rst``, ``signoff-3.rst``, ``signoff-4.rst``, ``route-5.rst``, ``signoff-5.rst``,
 ``signoff-6.rst``, ``signoff-7.rst``, ``signoff-8.rst``, ``signoff-9.rst``, ``signoff-10.rst``,
 ``routing-rules-1.rst``, ``signoff-11.rst``, ``signoff-12.rst``, ``drc-review-1.rst``, ``signoff-13.rst``,
-``route-6.rst``, ``signoff-14.rst``, ``signoff-15.rst``, ``signoff-16.rst``, ``route-7.rst``, ``signoff-17.rst``.
+``route-6.rst``, ``signoff-14.rst``, ``signoff-15.rst``, ``signoff-16.rst``, ``route-7.rst``, ``signoff-17.rst``, ``signoff-18.rst``.

@@ -21,7 +21,7 @@ zdec_top,bench_decoded_bytes_per_cycle,19.807
 zdec_top,bench_engine_width_bytes,8
 zdec_top,bench_match_read_cycles,7
 zdec_top,bench_table_fill_cycles,262
-zdec_top,cell_area_um2,23595.8
+zdec_top,cell_area_um2,23523.8
 zdec_top,core_area_um2,491910
 zdec_top,die_area_um2,498026
 zdec_top,excepted_endpoints,49348
@@ -29,9 +29,9 @@ zdec_top,exceptions,19
 zdec_top,hold_slack_ns,0.008475
 zdec_top,max_delays_ns,9.166
 zdec_top,period_ns,0.833
-zdec_top,power_mw,765.591
-zdec_top,setup_slack_ns,-0.005816
+zdec_top,power_mw,765.544
+zdec_top,setup_slack_ns,0.00383
 zdec_top,synth_cells,82145
 zdec_top,throughput_per_width,2.47587
 zdec_top,timed_endpoints,138792
-zdec_top,wire_length_um,2.63737e+06
+zdec_top,wire_length_um,2.63833e+06
