@@ -408,9 +408,21 @@ are estimates unless marked extracted.
      - 0 (1,012 of 5,056 windows); routing rules 0
      - 82,145
      - 23,524
+   * - signoff-19
+     - zdec_engine
+     - 9b99767 (route-7's layout, on the engine GDS that the top holds)
+     - whole sign-off run, 1 h 25 min: SIGNOFF PASS
+     - +11.6 (sign-off, func SS)
+     - 0
+     - +7.9
+     - -
+     - 0 (125 of 621 windows)
+     - 97,615
+     - 16,889
 
 The records are in this folder: ``place-2.rst``, ``place-3.rst``, ``route-1.rst``, ``signoff-1.rst``,
 ``equiv-1.rst``, ``route-2.rst``, ``route-3.rst``, ``signoff-2.rst``, ``route-4.rst``, ``signoff-3.rst``, ``signoff-4.rst``, ``route-5.rst``, ``signoff-5.rst``,
 ``signoff-6.rst``, ``signoff-7.rst``, ``signoff-8.rst``, ``signoff-9.rst``, ``signoff-10.rst``,
 ``routing-rules-1.rst``, ``signoff-11.rst``, ``signoff-12.rst``, ``drc-review-1.rst``, ``signoff-13.rst``,
-``route-6.rst``, ``signoff-14.rst``, ``signoff-15.rst``, ``signoff-16.rst``, ``route-7.rst``, ``signoff-17.rst``, ``signoff-18.rst``.
+``route-6.rst``, ``signoff-14.rst``, ``signoff-15.rst``, ``signoff-16.rst``, ``route-7.rst``, ``signoff-17.rst``, ``signoff-18.rst``,
+``signoff-19.rst``.
