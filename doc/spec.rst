@@ -1349,7 +1349,7 @@ not yet fixed. Each stays listed until a run shows it closed.
   0 under the committed constraints, 21 after that step).
 - Sign-off's drop check of the top, with each engine drawing its own whole run's 145.39 mW, reads
   6.58% on VDD and 7.22% on VSS against the top's 2% share, at the four engine instances
-  (signoff-16 on route-6, signoff-18 on route-7). Its current files show where the figure comes from: each engine's 207.7 mA enters
+  (signoff-16 on route-6, signoff-18 and signoff-20 on route-7). Its current files show where the figure comes from: each engine's 207.7 mA enters
   all 42 of the engine's M6 pins of the rail at the engine's centre line (x = 137.05 um for
   ``u_engine0``), and reaches the top's mesh through the M7 straps 7 and 13 um either side of that
   line. The engine's cells draw over its whole area, and its own sign-off feeds each pin over its
@@ -1371,13 +1371,17 @@ not yet fixed. Each stays listed until a run shows it closed.
   and ``u_sequences.u_core.third``), so the RTL holds registers that serve no function.
 - The top's equivalence proof depends on the checker reading the synthesis stages. If it drops
   them again, it only says so in its verdict line, and the proof runs to its budget.
+- The GDS merge writes the time of writing into each GDS, so a GDS merged again from the same
+  database differs from the one that sign-off judged (a clean build of commit e4de9ee made the
+  same engine DEF as signoff-19's build and a different engine GDS). A rebuild of the GDS asks for
+  new whole sign-off runs of both levels; the merge runs only when its inputs' content changes.
 - The kit has no layout for the memory macros, so the GDS holds each as an empty cell of its
   name (a black box), to be replaced by the memory's own layout at integration. The router's wires
   end on the LEF pin squares at the macro's edge, and no DRC has been run with a memory's real pin
   shapes. Until the flow of 29c6436 the GDS drew the abstracts' pin squares and M4 supply stripes,
   which gave 438 M4.S.2 and 4 M4.W.5 markers on the engine (signoff-6). On the new GDS the engine's
   DRC is clean on the 125 of its 621 windows that sign-off runs (signoff-7), and the top's on 1,012
-  of its 5,056 (signoff-8; route-7's top, signoff-18). The other windows have not been run.
+  of its 5,056 (signoff-8; route-7's top, signoff-18 and signoff-20). The other windows have not been run.
 - Ten mutants of the last whole runs survive the testbench (five at each level). We applied each
   by hand to a copy of the RTL, as the sign-off command describes it, and ran that copy in a
   scratch comparison, which is not kept in this repository: in lockstep beside the design through

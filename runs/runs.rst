@@ -419,10 +419,33 @@ are estimates unless marked extracted.
      - 0 (125 of 621 windows)
      - 97,615
      - 16,889
+   * - signoff-20
+     - zdec_top
+     - 9b99767 (route-7's layout, the files of signoff-18)
+     - whole sign-off run, 4 h 30 min: SIGNOFF FAIL (levels: started before signoff-19 had
+       ended); ir and goals open
+     - +3.8 (sign-off, func SS)
+     - 0
+     - +8.5 (FF)
+     - -
+     - 0 (1,012 of 5,056 windows); routing rules 0
+     - 82,145
+     - 23,524
+   * - signoff-21
+     - zdec_top
+     - 9b99767 (the files of signoff-20)
+     - ``--only levels``, 2 min: levels passes on signoff-19 (PARTIAL)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 The records are in this folder: ``place-2.rst``, ``place-3.rst``, ``route-1.rst``, ``signoff-1.rst``,
 ``equiv-1.rst``, ``route-2.rst``, ``route-3.rst``, ``signoff-2.rst``, ``route-4.rst``, ``signoff-3.rst``, ``signoff-4.rst``, ``route-5.rst``, ``signoff-5.rst``,
 ``signoff-6.rst``, ``signoff-7.rst``, ``signoff-8.rst``, ``signoff-9.rst``, ``signoff-10.rst``,
 ``routing-rules-1.rst``, ``signoff-11.rst``, ``signoff-12.rst``, ``drc-review-1.rst``, ``signoff-13.rst``,
 ``route-6.rst``, ``signoff-14.rst``, ``signoff-15.rst``, ``signoff-16.rst``, ``route-7.rst``, ``signoff-17.rst``, ``signoff-18.rst``,
-``signoff-19.rst``.
+``signoff-19.rst``, ``signoff-20.rst``, ``signoff-21.rst``.

@@ -67,6 +67,10 @@ b801803 keys the merge by content (``Makefile``), so that a new checkout no long
 again; the GDS files of this run were kept. Still to run: the engine's whole sign-off on this GDS,
 then the top's levels check.
 
+Afterwards: the engine's run on this GDS passed (``signoff-19.rst``); the top's next whole run,
+started before that one had ended, failed levels again (``signoff-20.rst``); ``--only levels`` then
+passed (``signoff-21.rst``).
+
 Timing
 ------
 
